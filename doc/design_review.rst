@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic, along
+three lines: ordinary operation, limits and mode changes, and budgets. A
+second reading of the plan against the requirements followed. Each row gives
+the failing case, its severity, the change made to the plan (or the reason
+for none) and the test or run that must show it closed. Test names are the
+testbench runs (``+test=NAME``) listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A pending ``A`` register copied to an active one at the replay's first
+       quad is a flop, a load mux and some wire, about 150 ps at SS, far under
+       the 524 ps stage floor.
+     - serious
+     - Two ``A`` registers a channel, by tile parity, written by the
+       divider's last stage and selected in the merge multiplier's first
+       stage. Nothing is copied.
+     - stage report after routing (divider-to-``A`` and ``A``-to-multiplier
+       stages); not yet run
+   * - DR-2
+     - Coarse rows written in raster order land on slots that tile ``(r, 6)``
+       still reads, or wait about R + 35 cycles a tile row (about 880 quads
+       per 1,000 cycles). An interpolating expand needs 96 entries against 64.
+     - serious
+     - Upsampling replicates each coarse sample over its 2 x 2 fine quads.
+       The coarse stream delivers each tile row's two new rows column by
+       column, and an entry is freed once its last reader has collapsed.
+     - ``gaps`` (coarse stalls) and ``workload`` (as fast as allowed),
+       bit-exact, with ``quads_per_kcycle``
+   * - DR-3
+     - Raised-cosine weights in 0.12 give interior sums of 4096, which do not
+       fit a 12-bit 0.12 weight sum.
+     - serious
+     - The weight sum is 1.11, with its rounding in the specification and the
+       model.
+     - model unit test of the window sums; bit-exact runs over whole strips
+   * - DR-4
+     - Admission that reserves output room for every quad of the tiles in
+       flight needs a 64-entry FIFO (about 4,200 flops), and with fewer
+       entries the last tile of a strip never starts.
+     - serious
+     - Completed quads stay in the accumulators and drain in the banks' free
+       read cycles into a small FIFO. First contributions are written.
+       Admission waits only for the entries that the new tile writes first.
+     - ``backpressure`` (long and random ``merged_tready`` low): no quad lost
+       or repeated, and the block resumes
+   * - DR-5
+     - With the normal window at a strip's edge, edge quads are normalized by
+       156/4096 and every strip leaves a seam.
+     - serious
+     - Strips are merged on their own, and the outer half of the window is
+       held at full weight at every strip and image edge. The throughput
+       floor stays at 910 quads per 1,000 cycles.
+     - ``workload`` (two adjacent strips, edge quads bit-exact,
+       ``quads_per_kcycle``)
+   * - DR-6
+     - With N = 5, tiles 4 to 7 return differences against stale replay data
+       (+224 LSB in the example). N = 0 or 10 to 15 divides by zero.
+     - serious
+     - An active-tile mask from N enters unused tiles as zero. N outside 1 to
+       9 is refused with ``apb_pslverr``.
+     - ``frames1``, ``frames5`` (with the refused values), ``workload`` (N = 9)
+   * - DR-7
+     - A level counter from reset picks unprogrammed noise sets in a second
+       burst, and admission at the coarsest level waits for coarse data that
+       never comes.
+     - serious
+     - The first tile of a level carries its index and a coarsest bit in
+       ``tuser``. Levels run coarsest first, and admission ignores the coarse
+       buffer at the coarsest level.
+     - ``bursts`` (two bursts, two levels each, noise sets per level)
+   * - DR-8
+     - Accumulator entries hold stale contents after a reset, and statistics
+       behind valid-driven clock gates survive a synchronous reset with valid
+       low.
+     - serious
+     - First contributions are written (DR-4). The tile's reset opens its
+       clock gates. SRAM writes are blocked while ``scan_en`` is high.
+     - ``pixel_reset`` (mid-tile, bit-exact after), ``scan``, and the
+       four-state simulation after reset (not yet written)
+   * - DR-9
+     - Settings applied at tile admission reach the weights, the sum and the
+       window at different times, so a tile can mix two sets, and a set can
+       be torn across several APB writes.
+     - serious
+     - Staging registers and a commit, one handshake for the whole set. The
+       second review (below) moved the point of application to a burst's
+       first tile, which makes the bank bit unnecessary.
+     - ``bursts``, ``commit_sweep``
+   * - DR-10
+     - A pixel reset alone drops the pixel copy to defaults while APB reads
+       back other values, an APB write that waits on the pixel side stalls
+       the bus, and an APB reset can corrupt data in flight.
+     - serious
+     - After ``rst_pix_n`` the pixel side fetches the committed set and keeps
+       every ``tready`` low until it holds it. APB never waits on
+       ``clk_pix``. The committed set has no reset, so it is stable through
+       any handshake.
+     - ``pixel_reset``, ``apb_reset`` (a reset in each cycle of a transfer),
+       ``both_resets``
+   * - DR-11
+     - With fully pipelined weight units a second unit only idles, so the
+       unit count could be raised to reach a cell count.
+     - serious
+     - A unit works on one channel at a time with an iterative divider. The
+       count is chosen among those that meet 26 cycles, nearest the planned
+       tile size, and nothing is padded.
+     - first synthesis at each count (runs table) and the tile's latency
+       assertion
+   * - DR-12
+     - ``slope * L / 64 + offset`` can be negative, and ``D2 + c v`` can be
+       zero.
+     - minor
+     - ``v`` is clamped at 0, and ``A`` is 0 where the denominator is 0.
+     - ``directed``, and the model's unit tests
+   * - DR-13
+     - The size check allows 1.5 times ``cells``, which the limits set at
+       twice each estimate.
+     - none
+     - No change. The top's own flops are checked at the first synthesis.
+     - first synthesis (runs table)
+   * - R2-1
+     - A pixel reset in mid-traffic loses the skid buffers' contents, and
+       sources that continue through it leave the streams misaligned by the
+       quads of their gaps, with no error.
+     - serious
+     - After a pixel reset each active stream drops beats on its own until
+       its next first quad of a burst (``tuser[0]``, or ``coarse_tuser[1]``).
+     - ``pixel_reset`` with sources that continue through the reset
+   * - R2-2
+     - A commit during a burst changed the noise model and window of the
+       burst in progress at the next tile, and two commits about 64 cycles
+       apart could reload the bank that a replaying tile still used.
+     - serious
+     - The whole set, N included, applies only at a burst's first tile, and
+       is loaded only when no tile is in flight. The bank bit is dropped.
+       The drain costs about 130 cycles a burst.
+     - ``bursts``, ``commit_sweep``
+   * - R2-3
+     - The top's drop analysis had no load for the eight tiles, which hold
+       most of the cells.
+     - serious
+     - Each tile's power from its own sign-off run is applied at its
+       instances in the top's drop analysis (the sign-off command's default
+       for a hardened block), and the run fails if that report is missing.
+     - the top's ``ir`` check; not yet run
+   * - R2-4
+     - After an APB reset, a pixel reset could load cleared settings and
+       open the ports, and an APB reset during a transfer could tear the set.
+     - serious
+     - The committed set sits in registers without reset, written only by a
+       commit, with a ``VALID`` flag that the APB reset clears. The pixel
+       side keeps ``tready`` low until it holds a set.
+     - ``apb_reset`` followed by a pixel reset (``both_resets``)
+   * - R2-5
+     - The order of merged quads was not defined, and raster order across a
+       strip would stall admission for about 110 cycles a tile row (about
+       800 quads per 1,000 cycles).
+     - serious
+     - Block order at the port, one block after each tile, as the interface
+       document states, including the wider last tile and the taller last
+       row.
+     - every bit-exact run, and ``workload`` (``quads_per_kcycle``)

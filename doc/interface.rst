@@ -1,0 +1,351 @@
+MARGARET-MFNR interface
+=======================
+
+This document gives everything that can be seen at the block's ports and
+registers. Number formats and arithmetic are in the specification
+(*MARGARET-MFNR specification*, section *Number formats*).
+
+Ports
+-----
+
+Every port is registered just inside its pin, except that each ``tready``
+and ``apb_pready`` is also gated by its domain's synchronized reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_pix``
+     - in
+     - 1
+     -
+     - pixel clock, 952 ps
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - register clock, 4 ns
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - async
+     - pixel reset, active low
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``ref_tvalid``, ``ref_tready``
+     - in, out
+     - 1, 1
+     - ``clk_pix``
+     - reference stream handshake
+   * - ``ref_tdata``
+     - in
+     - 64
+     - ``clk_pix``
+     - one quad: channel ``c`` in bits ``16c+15:16c``
+   * - ``ref_tlast``
+     - in
+     - 1
+     - ``clk_pix``
+     - last quad (63) of a tile
+   * - ``ref_tuser``
+     - in
+     - 8
+     - ``clk_pix``
+     - tile flags, on a tile's first quad (below)
+   * - ``alt0_*`` to ``alt7_*``
+     - as ``ref_*``
+     -
+     - ``clk_pix``
+     - aligned alternates, same ports and meaning
+   * - ``coarse_tvalid``, ``coarse_tready``
+     - in, out
+     - 1, 1
+     - ``clk_pix``
+     - coarser level handshake
+   * - ``coarse_tdata``
+     - in
+     - 64
+     - ``clk_pix``
+     - one coarse quad
+   * - ``coarse_tlast``
+     - in
+     - 1
+     - ``clk_pix``
+     - last quad of a tile row's delivery
+   * - ``coarse_tuser``
+     - in
+     - 2
+     - ``clk_pix``
+     - bit 0 first quad of a strip, bit 1 first quad of a burst
+   * - ``merged_tvalid``, ``merged_tready``
+     - out, in
+     - 1, 1
+     - ``clk_pix``
+     - merged output handshake
+   * - ``merged_tdata``
+     - out
+     - 64
+     - ``clk_pix``
+     - one merged quad
+   * - ``merged_tlast``
+     - out
+     - 1
+     - ``clk_pix``
+     - last quad of a block
+   * - ``merged_tuser``
+     - out
+     - 3
+     - ``clk_pix``
+     - bit 0 first quad of a strip, bit 1 of a level, bit 2 of a burst
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``apb_clk``
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - byte address
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - ``apb_clk``
+     - data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``apb_clk``
+     - byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``apb_clk``
+     - ignored
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - ``apb_clk``
+     - no wait states; error response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable, scan test mode (0 in use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan clock
+     - scan chains
+
+Input streams
+-------------
+
+The reference and the active alternates carry the same quad positions in
+the same order, and the join pairs their quads one for one. A level's
+tiles come in this order: strips left to right, tile rows top to bottom in
+a strip, tiles ``p = 0`` to 6 in a row, and the 64 quads of a tile in
+raster order (row ``j`` from 0 to 7, column ``i`` from 0 to 7 in a row).
+Quad ``(j, i)`` of tile ``(r, p)`` of strip ``s`` is the level's quad at
+row ``4r + j``, column ``32s + 4p + i``. Levels come coarsest first.
+
+``tuser`` is nonzero only on a tile's first quad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set on the first quad of
+   * - 0
+     - burst first
+     - the burst's first tile
+   * - 1
+     - level first
+     - a level's first tile
+   * - 2
+     - coarsest
+     - a level's first tile, when the level is the burst's coarsest
+   * - 5:3
+     - level
+     - a level's first tile: the level's index (0 to 7), which selects its
+       noise registers
+   * - 6
+     - strip first
+     - a strip's first tile
+   * - 7
+     - last row
+     - every tile of a strip's last tile row
+
+``tlast`` marks quad 63 of every tile. The top reads ``tuser`` and ``tlast``
+from the reference. Each alternate's own ``tuser[0]`` is read only while
+that stream is resynchronizing after a reset (below).
+
+A burst's first tile is also a level's and a strip's first tile, and its
+level is the coarsest. An alternate that is not active for the current
+``N`` keeps ``tready`` low and is never read.
+
+Coarse stream
+-------------
+
+At every level but the coarsest, the coarse stream delivers the coarser
+level's collapsed output, which is half as wide and half as high. For strip
+``s`` and tile row ``r``, it delivers the rows ``2r + 2`` and ``2r + 3``
+(rows 0, 1, 2 and 3 when ``r = 0``), column by column: for ``xc`` from 0 to
+15, the quad at each of those rows, in increasing row order, at coarse
+column ``16s + xc``. ``coarse_tlast`` marks the last quad of each tile
+row's delivery. ``coarse_tuser[0]`` marks a strip's first quad and
+``coarse_tuser[1]`` the first coarse quad of a burst. The coarsest level
+has no coarse data.
+
+The coarse stream may run ahead of the tiles by up to one tile row, and
+``coarse_tready`` stays low while the next entry is still in use.
+
+Output stream
+-------------
+
+Merged quads leave in blocks, one block after each tile, in tile order. The
+block of tile ``(r, p)`` is strip columns ``4p`` to ``4p + 3`` (``24`` to
+``31`` for ``p = 6``) of quad rows ``4r`` to ``4r + 3`` (``4r`` to ``4r +
+7`` when ``r`` is the strip's last tile row), in raster order. So every
+quad of the level leaves exactly once, and the DMA places it from the
+block's position. ``merged_tlast`` marks a block's last quad.
+``merged_tuser`` bit 0 marks the first quad of a strip, bit 1 of a level
+and bit 2 of a burst.
+
+Registers
+---------
+
+All registers are 32 bits wide and little endian. Reserved bits read as
+zero. Writes honour ``apb_pstrb``. Every access completes with
+``apb_pready`` high in its access phase and no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - fields
+     - reset
+     - access
+   * - 0x000
+     - ``FRAMES``
+     - ``N``, bits 3:0: frames in the burst, 1 to 9
+     - 9
+     - read-write; a write of 0 or 10 to 15 is refused
+   * - 0x004
+     - ``COMMIT``
+     - bit 0: write 1 to commit the staging registers
+     - 0
+     - write; reads as 0
+   * - 0x008
+     - ``STATUS``
+     - bit 0 ``BUSY``: a committed set is on its way to the pixel side;
+       bit 1 ``VALID``: a committed set exists
+     - 0
+     - read-only
+   * - 0x040 + 4k, k = 0 to 7
+     - ``WINDOW[k]``
+     - bits 11:0: window coefficient ``W[k]``, 0.12
+     - 156, 1264, 2832, 3940, 3940, 2832, 1264, 156
+     - read-write
+   * - 0x100 + 0x40 l + 0x10 c
+     - ``SLOPE[l][c]``
+     - bits 15:0, unsigned 8.8, level ``l`` (0 to 7), channel ``c`` (0 to 3)
+     - 0
+     - read-write
+   * - 0x104 + 0x40 l + 0x10 c
+     - ``OFFSET[l][c]``
+     - bits 15:0, signed
+     - 0
+     - read-write
+   * - 0x108 + 0x40 l + 0x10 c
+     - ``SHRINK[l][c]``
+     - bits 15:0, the constant ``c``, unsigned 12.4
+     - 0
+     - read-write
+
+An access to any other address, a read of ``COMMIT`` aside, ends with
+``apb_pslverr`` and changes nothing, and a read then returns 0. The
+registers above are the staging copy. Nothing reaches the pixel side before
+a commit.
+
+Commit
+~~~~~~
+
+A write of 1 to ``COMMIT`` while ``STATUS.BUSY`` is clear copies every
+staging register into the committed set, sets ``VALID`` and ``BUSY``, and
+sends the set to the pixel side. ``BUSY`` clears once the pixel side has
+taken the set. The set applies from the next first tile of a burst, or at
+once when the pixel side holds no settings. A write of 1 to ``COMMIT``
+while ``BUSY`` is set is refused with ``apb_pslverr``. A write of 0 does
+nothing.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - SRAM read and write of one address in one cycle
+     - Never happens by construction. The testbench asserts it at every
+       macro.
+   * - a commit and the admission of a burst's first tile
+     - If the pixel side has seen the request when the tile is next to be
+       admitted, the tile waits until no tile is in flight and then runs
+       with the new set. Otherwise the set waits for the next burst. Which
+       of the two happens in the cycles around the boundary is free.
+   * - a commit while ``BUSY``
+     - refused with ``apb_pslverr``
+   * - a write of ``N`` during a burst
+     - changes the staging register only; ``N`` applies with the next
+       committed set at a burst's first tile
+   * - APB access during ``rst_pix_n``
+     - completes normally. A commit is held (``BUSY``) until the pixel side
+       is out of reset and takes it.
+   * - ``clk_pix`` access (admission, replay) during ``apb_rst_n``
+     - unaffected; the pixel side keeps its settings
+   * - ``apb_rst_n`` during a settings transfer
+     - the committed set has no reset and stays stable, so the pixel side
+       takes either the whole set or nothing
+   * - ``rst_pix_n`` during a settings transfer
+     - the APB side keeps ``BUSY`` and repeats the request; the pixel side
+       takes the whole set after its reset
+   * - ``merged_tready`` low against admission
+     - the output FIFO fills, the drain stops, and admission stops after at
+       most five tiles; no quad is lost or repeated, and the block resumes
+       where it stopped
+   * - coarse stream late
+     - the next tile that needs the missing columns waits for admission
+   * - an input gap in a live pass
+     - the live pass holds; replay and everything after it keep their
+       fixed schedule
+   * - an access in the first cycle after a reset ends
+     - ``tready`` or ``apb_pready`` is already high only if the port can
+       take the transfer, and the transfer is taken normally
+
+After a reset
+-------------
+
+After ``rst_pix_n``, every ``tready`` is low until the pixel side holds a
+committed set. Then each active input stream (the reference, the active
+alternates, and the coarse stream) has ``tready`` high and drops beats,
+each stream on its own, until a beat with ``tuser[0]`` set (for the coarse
+stream ``coarse_tuser[1]``). That beat and those after it are taken
+normally. So sources that continue through the reset resume at the next
+burst, and the streams stay aligned. The first merged quad after the reset
+belongs to that burst.
+
+After ``apb_rst_n``, registers read their reset values, ``VALID`` is clear,
+and the pixel side keeps merging with the set it holds. If ``rst_pix_n``
+follows before a new commit, every ``tready`` stays low until the next
+commit.

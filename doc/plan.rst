@@ -1,0 +1,500 @@
+MARGARET-MFNR specification
+===========================
+
+MARGARET-MFNR merges a burst of up to nine Bayer frames in the Laplacian
+domain, one pyramid level at a time. Eight merge tiles (``merge_tile``, one
+hardened master placed eight times) each compare one aligned alternate frame
+with the reference, 16 x 16 pixels (8 x 8 quads) at a time, and return the
+shrunk difference (1 - A)(reference - alternate). The top (``margaret_mfnr``)
+sums the active tiles' results, scales the sum by 1/N, subtracts it from the
+reference, adds the 2x-upsampled coarser level, and accumulates the windowed
+tiles into overlap-added output quads. The clock is ``clk_pix`` at 1.05 GHz
+(952 ps). Register access is APB4 on ``apb_clk`` at 250 MHz.
+
+The ports, the stream orders and the register map are specified in the
+interface document (*MARGARET-MFNR interface*). The reference model under
+``model/`` follows this document bit for bit.
+
+Number formats
+--------------
+
+Every value is an integer code. "Round half up" is ``floor(x + 1/2)``, done
+as an add of half an LSB followed by an arithmetic shift right. "Saturate"
+clamps to the range of the stated width. Signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - width and format
+     - rule
+   * - band sample ``s``
+     - signed 16, 2 fraction bits
+     - channel ``c`` of a quad is bits ``16c+15:16c`` (c = 0 to 3)
+   * - difference ``d``
+     - signed 17
+     - ``ref - alt``
+   * - ``D2`` (a channel, a tile)
+     - unsigned 38
+     - sum of ``d*d`` over the 64 quads
+   * - ``L`` (a channel, a tile)
+     - signed 22
+     - sum of ``ref`` over the 64 quads
+   * - mean level ``Lm``
+     - signed 16
+     - ``L >>> 6``
+   * - ``slope``
+     - unsigned 16, 8 fraction bits
+     - register, per level and channel
+   * - ``offset``
+     - signed 16
+     - register, per level and channel
+   * - noise variance ``v``
+     - unsigned 16
+     - ``clamp(((slope * Lm) >>> 8) + offset, 0, 65535)``
+   * - ``c``
+     - unsigned 16, 4 fraction bits
+     - register, per level and channel
+   * - ``cs``
+     - unsigned 28
+     - ``(c * v) >> 4``
+   * - ``T``
+     - unsigned 39
+     - ``D2 + cs``
+   * - ``A``
+     - unsigned 0.10
+     - ``0`` if ``T = 0``, else ``min(1023, (q + 1) >> 1)`` with ``q = floor(2048 * D2 / T)``
+   * - merge output ``m``
+     - signed 16
+     - ``sat16((d * (1024 - A) + 512) >>> 10)``
+   * - tile sum ``S``
+     - signed 19
+     - sum of ``m`` over the active tiles
+   * - ``recip(N)``
+     - unsigned 17, 16 fraction bits
+     - ``round(65536 / N)``: 65536, 32768, 21845, 16384, 13107, 10923, 9362, 8192, 7282
+   * - merged band ``y``
+     - signed 16
+     - ``sat16(ref - ((S * recip(N) + 32768) >>> 16))``
+   * - collapsed ``g``
+     - signed 16
+     - ``y`` at the coarsest level, else ``sat16(y + coarse)``
+   * - window coefficient ``W[k]``
+     - unsigned 0.12
+     - register, k = 0 to 7
+   * - quad weight ``wq``
+     - unsigned 1.12
+     - ``(wx * wy + 2048) >> 12``
+   * - contribution ``cg``
+     - signed 18, 4 fraction bits
+     - ``(g * wq + 512) >>> 10``
+   * - weight contribution ``wc``
+     - unsigned 1.11
+     - ``(wq + 1) >> 1``
+   * - accumulated sum ``acc``
+     - signed 18
+     - first contribution ``cg``, then ``sat18(acc + cg)``
+   * - weight sum ``wsum``
+     - unsigned 1.11, 12 bits
+     - first contribution ``wc``, then ``min(4095, wsum + wc)``
+   * - reciprocal ``rw``
+     - unsigned 23
+     - ``0`` if ``wsum = 0``, else ``floor(2^22 / wsum)``
+   * - output sample
+     - signed 16
+     - ``sat16((acc * rw + 4096) >>> 13)``
+
+``A`` of exactly 1.0 is not representable in 0.10 and saturates to 1023.
+``v`` is clamped at zero because ``L`` is a sum of signed band samples. The
+weight sum is 1.11 so that 1.0 (2048) fits in its 12 bits. In the interior
+of a strip the four weight contributions of a quad add up to 2048 within a
+few LSB, so ``rw`` is close to 2048 and the output equals the collapsed
+value within rounding.
+
+Tile traversal and windows
+--------------------------
+
+A level is ``W`` quads wide and ``H`` quads high, with ``W`` a multiple of
+32 and ``H = 4 * Rt + 4`` for ``Rt`` tile rows (``Rt`` at least 1). It is
+cut into vertical strips 32 quads (64 pixels) wide, and each strip is merged
+on its own, with no blending across strip boundaries. In a strip, tile
+``(r, p)`` covers quad rows ``4r`` to ``4r + 7`` and strip columns ``4p`` to
+``4p + 7``, with ``r`` from 0 to ``Rt - 1`` and ``p`` from 0 to 6. Tiles are
+processed row by row, left to right, strips left to right, levels coarsest
+first. A quad away from the strip's edges lies in four tiles.
+
+The window is separable. For quad ``(j, i)`` of a tile (row ``j``, column
+``i``, both 0 to 7), ``wx = W[i]`` and ``wy = W[j]``, except at an edge,
+where the outer half of the window is held at full weight (4096):
+
+* ``wx = 4096`` for ``i < 4`` in the strip's first tile column (``p = 0``),
+  and for ``i >= 4`` in its last (``p = 6``);
+* ``wy = 4096`` for ``j < 4`` in the strip's first tile row (``r = 0``), and
+  for ``j >= 4`` in its last (``r = Rt - 1``).
+
+With the raised-cosine coefficients (156, 1264, 2832, 3940, 3940, 2832,
+1264, 156), ``W[k] + W[k + 4] = 4096``, so every quad's weights sum to one
+at the edges and in the interior alike. A strip needs 7/8 of the tile
+positions of a plan that blends across strips.
+
+Tile processing
+---------------
+
+Statistics
+~~~~~~~~~~
+
+For each channel a tile accumulates ``D2`` and ``L`` over the 64 quads of
+its live pass. The accumulators load (not add) on the tile's first quad, so
+nothing carries over from one tile to the next. Input gaps simply hold them.
+
+Weights
+~~~~~~~
+
+After the live pass's last quad, each channel's weight ``A`` is computed
+from ``D2``, ``L`` and the level's ``slope``, ``offset`` and ``c``. The tile
+holds ``WEIGHT_UNITS`` weight units (fixed in the tile's RTL). A unit works
+on one channel at a time: its two 16 x 16 multiplies (``slope * Lm`` and
+``c * v``) overlap one channel with the next, and its divider is iterative
+and yields two quotient bits a cycle (six cycles for the 12-bit ``q``). The
+four channels are shared out among the units in channel order.
+
+Each channel has two ``A`` registers, one for even tiles and one for odd
+tiles. The divider's last stage writes the register of its tile's parity,
+and the merge multiplier's first stage selects the register by the
+replayed tile's parity. ``A`` is never copied.
+
+Merge
+~~~~~
+
+The top replays each tile from its replay buffers after the weights are
+ready. For every replayed quad and sample, the tile computes ``m`` as in the
+table, and returns the 64-bit result on ``merge_data`` with ``merge_valid``.
+
+Tile schedule
+~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which a tile's last live quad sits in the tile's
+input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - last live quad in the input register
+     - 0
+   * - ``A`` of every channel in its register (weight latency)
+     - at most 26
+   * - first replayed quad in the input register
+     - exactly 26
+   * - that quad's ``m`` in the output register (merge latency ``Lmerge``)
+     - 26 + ``Lmerge``, ``Lmerge`` at most 7
+
+The tile's ``Lmerge`` and weight latency are localparams of its RTL, and
+assertions in the tile check them on every tile. Every tile is the same
+master, and the top's paths to and from the tiles have equal register
+depth, so ``Lmerge`` is the same in all eight.
+
+The 26-cycle gap leaves the next tile's live pass free to start at cycle 1.
+Tiles ``k`` and ``k - 2`` share a parity, and tile ``k - 2``'s replay ends
+before tile ``k``'s weights are written, so one pair of ``A`` registers per
+channel is enough.
+
+Top processing
+--------------
+
+Feeders and admission
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the nine input streams has a two-entry skid buffer at the west
+edge. The join takes a quad position when the reference and the ``N - 1``
+active alternates (``alt0`` to ``alt(N-2)``) are all valid. The unused
+alternates' ``tready`` stays low. A tile's live pass starts (the tile is
+admitted) only when:
+
+* the pixel side holds settings (see *Settings*);
+* at most five earlier tiles have blocks that are not yet read out of the
+  accumulators, which covers every entry that the tile will write first;
+* at a level other than the coarsest, the coarse line buffer holds the
+  coarse columns ``2p`` to ``2p + 3`` (``12`` to ``15`` for ``p = 6``) of
+  the tile row.
+
+Once admitted, a live pass takes its 64 quads as the streams deliver them,
+and can pause on input gaps. Back-pressure on ``merged_tready`` stops
+admission and nothing else.
+
+Replay
+~~~~~~
+
+Each stream's live quads are written into its replay buffer (128 entries,
+address ``{parity, quad}``). The top reads the buffer back on a fixed
+schedule after the tile's last live quad, one quad a cycle, never stalled,
+so that the first quad reaches the tiles' input registers 26 cycles after
+the last live quad did. The next live pass of the same parity starts at
+least 64 cycles after the previous tile's last quad, after that tile's
+replay has been read.
+
+Sum, scale and collapse
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A registered adder tree sums the eight tiles' ``merge_data``, with tiles
+``N - 1`` to 7 entering as zero. The sum is scaled by ``recip(N)`` and
+subtracted from the replayed reference, which the top delays to match.
+At levels other than the coarsest, the coarse sample of the same channel at
+coarse column ``x >> 1`` and coarse row ``y >> 1`` is added (``x`` the
+quad's strip column, ``y`` its row in the level).
+
+Window and overlap-add
+~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulators hold the strip's current tile row: 8 quad rows of 32
+quads. Quad ``(y, x)`` is held in bank ``x[0]`` at address
+``{y[2:0], x[4:1]}``. Each bank is two 128 x 64 macros: the first holds
+channels 0 to 2 (bits 53:0), the second channel 3 and the weight sum (bits
+29:0). A quad's first contribution is written, not added, so no entry is
+ever cleared: contribution ``(j, i)`` of tile ``(r, p)`` is the first when
+``(r = 0 or j >= 4) and (p = 0 or i >= 4)``.
+
+The read-modify-write follows the replay's order, which alternates between
+even and odd quad columns, so each bank is read for it every other cycle.
+A quad is never read and written in the same cycle. The same quad is next
+touched by the following tile, 57 or more cycles later.
+
+Output
+~~~~~~
+
+When tile ``(r, p)`` has been accumulated, its block is complete: strip
+columns ``4p`` to ``4p + 3`` (``24`` to ``31`` for ``p = 6``) of quad rows
+``4r`` to ``4r + 3`` (``4r`` to ``4r + 7`` in the last tile row). Blocks are
+read out in tile order, in raster order within a block, during the banks'
+free read cycles, normalized by ``rw`` and queued in a small output FIFO.
+The drain reads only when the FIFO has room for every quad that is on its
+way. The block order at the port is given in the interface document.
+
+Coarse line buffer
+~~~~~~~~~~~~~~~~~~
+
+The 64 x 64 coarse line buffer holds 16 coarse columns of 4 coarse rows:
+coarse row ``yc``, column ``xc`` of the strip sits at address
+``{yc[1:0], xc[3:0]}``. Tile row ``r`` reads coarse rows ``2r`` to
+``2r + 3``. The coarse stream delivers, for each tile row, the two new rows
+(``2r + 2`` and ``2r + 3``, or rows 0 to 3 in a strip's first tile row)
+column by column. An entry is written only after its previous occupant's
+last reader, the tile ``min(6, xc >> 1)`` of the previous tile row, has
+collapsed. ``coarse_tready`` is low while the next entry is still in use.
+
+Settings
+--------
+
+Software writes the staging registers over APB and then ``COMMIT``. The
+commit copies the staging registers into the committed set, held in
+``apb_clk`` registers without reset that only a commit writes, sets the
+committed-valid flag (cleared by ``apb_rst_n``) and raises a request to the
+pixel side. The whole set crosses to ``clk_pix`` in one four-phase
+handshake, and the pixel side loads it into its active set in one cycle.
+
+The pixel side takes a request only when it may apply the set:
+
+* when it holds no settings (after power-up or ``rst_pix_n``), at once;
+* otherwise when the next tile to be admitted is the first of a burst and
+  no tile is in flight. Admission of that tile waits for this.
+
+A set therefore applies from a burst's first tile to its last, ``N``
+included, and a tile never mixes two sets. ``STATUS.BUSY`` stays set until
+the pixel side has taken the set. A commit while busy is refused with
+``apb_pslverr``. The pipeline drain at a burst boundary costs about 130
+cycles a burst, about 2 ppm of a 50-MP burst.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - domain
+   * - ``clk_pix``
+     - 952 ps
+     - 29 / 8 ps
+     - pixel pipeline, tiles, SRAMs
+   * - ``apb_clk``
+     - 4.0 ns
+     - 120 / 8 ps
+     - APB register file
+   * - scan clock (mode ``shift``, on every clock port)
+     - 10 ns
+     - 120 / 8 ps
+     - every register
+
+The two functional clocks are asynchronous. The only crossings are the
+settings handshake (request, acknowledge and fetch, each through a
+two-stage synchronizer) and the committed set, which the pixel side loads
+only while the synchronized request is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+     - minimum length
+   * - ``rst_pix_n``
+     - Clears the pixel pipeline, the tiles (through the tile reset pipeline),
+       the feeders and the output FIFO. The accumulators and replay buffers
+       are not cleared. The pixel side then asks the APB side for the
+       committed set, keeps every ``tready`` low until it holds it, and
+       afterwards drops beats on each active stream until that stream's
+       next first quad of a burst.
+     - 4 ``clk_pix`` cycles
+   * - ``apb_rst_n``
+     - Clears the staging registers to their reset values, the
+       committed-valid flag and the APB side of the handshake. The
+       committed set and the pixel side keep their values, and merging goes
+       on with the current settings until the next commit.
+     - 4 ``apb_clk`` cycles
+   * - tile ``rst_n``
+     - Synchronous. Driven from the last register of the top's reset
+       pipeline, at equal depth to every tile. Opens the tile's clock gates
+       so that every statistic register is cleared.
+     - follows ``rst_pix_n``
+
+Both external resets assert asynchronously and are released through a
+two-stage synchronizer. Every other register takes its reset synchronously
+from the synchronized reset. Each ``tready`` and ``apb_pready`` is gated by
+the synchronized reset, so no port accepts a transfer while the logic
+behind it is in reset. An APB access never waits on ``clk_pix``.
+
+After ``rst_pix_n`` alone the pixel side holds no settings. If the
+committed-valid flag is clear (after ``apb_rst_n`` or power-up), no set is
+sent and every ``tready`` stays low until the next commit, so a burst is
+never merged with cleared settings.
+
+Modes are ``func`` and ``shift``. In ``shift`` every clock port carries the
+100 MHz scan clock. Every register except the reset synchronizers' two
+stages is a scan flop, and every clock gate is a kit ICG behind the
+``clock_gate`` wrapper with its test enable on ``scan_en``. ``test_mode``
+bypasses the reset synchronizers. SRAM writes are blocked while ``scan_en``
+is high. The tile has 8 scan chains and the top 16, each top chain passing
+through four tile chains.
+
+Memories
+--------
+
+All fourteen memories are ``fakeregfile`` macros of the ASAP7 platform: two
+clocks, one read and one write port, a 64-bit write mask, synchronous read.
+The project's own simulation models follow the LEF's pins, because the
+kit's Verilog model has other ports. Only a typical Liberty view exists, so
+the 10% derate applies and every figure that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - wrapper
+     - use
+   * - ``u_replay_ref``, ``u_replay_alt0`` to ``u_replay_alt7``
+     - ``fakeregfile_128x64``
+     - ``sram_1r1w_128x64``
+     - replay of each stream, two tiles each
+   * - ``u_ola_acc0`` to ``u_ola_acc3``
+     - ``fakeregfile_128x64``
+     - ``sram_1r1w_128x64``
+     - overlap-add, bank 0 (``acc0``, ``acc1``) and bank 1 (``acc2``, ``acc3``)
+   * - ``u_coarse_line``
+     - ``fakeregfile_64x64``
+     - ``sram_1r1w_64x64``
+     - coarser level, 16 x 4 coarse quads
+
+A read and a write of the same address in one cycle never happen by
+construction, and the testbench asserts it at every macro.
+
+Throughput
+----------
+
+The requirement is 66.8 M quad positions, plus 10% for bubbles, in the
+70 ms between shots. At one quad position a cycle and 1.05 GHz, 910 quads
+per 1,000 cycles take 73.4 M cycles, 69.9 ms. The workload run prints
+``FIGURE quads_per_kcycle N``, the reference quads taken per 1,000
+``clk_pix`` cycles from the first to the last, and must reach 910.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - insertion delay, SS
+     - 350 ps from the tile's clock pin
+     - 595 ps from ``clk_pix`` to every register, so 245 ps to the tile pins
+   * - skew
+     - 80 ps
+     - 100 ps across the hierarchy, flat
+   * - static IR drop
+     - 1.0% a rail
+     - 2.0% a rail
+   * - SLVT share
+     - at most 25% of cells
+     - at most 25% of cells
+   * - SRAM power for the drop analysis
+     - none
+     - 3 mW a 128x64, 2 mW for the 64x64
+
+The tile's SDC starts from 0.65 of the period (619 ps) of outside delay on
+its inputs and outputs. Every tile port is registered just inside its pin,
+so the top's side of each path is one register-to-pin hop.
+
+Stage rule
+~~~~~~~~~~
+
+After routing, every register-to-register stage of the merge path and the
+weight path takes at least 55% of the period at the slow corner (524 ps)
+and at most what closes with the uncertainty and derate (about 810 ps).
+Cuts are placed by delay, not by operator. Aim at 620 to 760 ps a stage at
+placement.
+
+Broadcast fanout
+~~~~~~~~~~~~~~~~
+
+No register on the reference, valid or weight broadcasts drives more than
+24 loads. Valid drives clock-gate enables, not register enables. Where a
+broadcast needs more loads, the RTL holds explicit clones.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan (estimate until the first synthesis)
+   * - tile
+     - core about 68 x 95 um, 1.4:1 tall, 58% starting utilization, M1 to M5
+   * - tile array
+     - 4 columns x 2 rows, 4 um channels between columns, a 10 um spine
+       between the rows
+   * - top
+     - about 440 x 220 um, 2:1 wide, signals to M7, power on M8 and M9
+   * - west band
+     - about 80 um: feeders along the west edge, the nine replay SRAMs in two
+       columns, the replay read and broadcast registers at the spine's west end
+   * - east band
+     - about 76 um: adder tree, scale, collapse, window and overlap-add, the
+       five other SRAMs in one column, APB at its north end, output stage at
+       the east edge
+
+The north row of tiles is placed R0 and the south row MX, so every tile's
+pins face the spine. The spine holds only repeaters and the broadcast and
+reset registers. The column channels carry a placement blockage and are
+routed only. Top nets cross the tiles on M6 and M7. The coarse stream
+enters the south edge under the east band, next to ``u_coarse_line``. SRAM
+pin edges face the logic that they serve.
+
+The clock enters at the middle of the north edge, runs down the centre
+column channel to the middle of the spine, and a balanced tree in the spine
+feeds the eight tile clock pins at the middle of each tile's spine edge.
+The bands branch from the spine's ends.

@@ -1,0 +1,24 @@
+// Two-stage bit synchronizer
+
+module bit_synchronizer #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  wire  clk,
+  input  wire  rst_n,
+  input  wire  async_in,
+  output logic sync_out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_stage <= RESET_VALUE;
+      sync_out    <= RESET_VALUE;
+    end else begin
+      first_stage <= async_in;
+      sync_out    <= first_stage;
+    end
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+include = "signoff/margaret_mfnr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/margaret_mfnr/synth.v"
+def = "build/margaret_mfnr/final.def"
+gds = "build/margaret_mfnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/margaret_mfnr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/margaret_mfnr.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "merge_tile"
+lef = "build/merge_tile/views/merge_tile.lef"
+gds = "build/merge_tile/final.gds"
+lib = { slow = "build/merge_tile/views/merge_tile_slow.lib", typical = "build/merge_tile/views/merge_tile_typical.lib", fast = "build/merge_tile/views/merge_tile_fast.lib" }
+report = "build/signoff/merge_tile/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the sixteen chains stitched through the tiles after placement"
