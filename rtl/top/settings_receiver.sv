@@ -1,0 +1,67 @@
+// Settings receiver
+
+module settings_receiver (
+  input  wire           clk_pix,
+  input  wire           rst_n,
+  input  wire           settings_request_sync,
+  output wire           settings_ack,
+  output wire           settings_fetch,
+  input  wire  [3:0]    committed_frames,
+  input  wire  [95:0]   committed_window,
+  input  wire  [1535:0] committed_noise,
+  input  wire           apply_allowed,
+  output wire           settings_held,
+  output wire           update_pending,
+  output wire  [3:0]    active_frames,
+  output wire  [95:0]   active_window,
+  output wire  [1535:0] active_noise
+);
+
+  logic take;
+  logic ack;
+  logic held;
+  logic fetch;
+
+  logic [3:0]    active_frames_q;
+  logic [95:0]   active_window_q;
+  logic [1535:0] active_noise_q;
+
+  // take at once when empty, else at a burst boundary
+  assign take = rst_n && settings_request_sync && !ack && (!held || apply_allowed);
+
+  // Keep fetch in a flop of its own rather than inverting held, because it
+  // feeds a synchronizer in the APB domain.
+  always_ff @(posedge clk_pix) begin
+    if (!rst_n) begin
+      ack   <= 1'b0;
+      held  <= 1'b0;
+      fetch <= 1'b1;
+    end else if (take) begin
+      ack   <= 1'b1;
+      held  <= 1'b1;
+      fetch <= 1'b0;
+    end else if (!settings_request_sync) begin
+      ack <= 1'b0;
+    end
+  end
+
+  // The committed set comes from apb_clk and is stable only while the
+  // synchronized request is high. Load it through the handshake enable alone.
+  always_ff @(posedge clk_pix) begin
+    if (take) begin
+      active_frames_q <= committed_frames;
+      active_window_q <= committed_window;
+      active_noise_q  <= committed_noise;
+    end
+  end
+
+  assign settings_ack   = ack;
+  assign settings_fetch = fetch;
+  assign settings_held  = held;
+  assign update_pending = settings_request_sync && !ack;
+
+  assign active_frames = active_frames_q;
+  assign active_window = active_window_q;
+  assign active_noise  = active_noise_q;
+
+endmodule
