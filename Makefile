@@ -1,0 +1,83 @@
+# MARGARET-MFNR layout
+
+include tools/tools.mk
+
+THREADS ?= 8
+TILE := build/merge_tile
+TOP := build/margaret_mfnr
+TILE_SDC := constraints/merge_tile.func.sdc
+TOP_SDC := constraints/margaret_mfnr.func.sdc
+LAYOUT_ENV = BUILD_ROOT=build THREADS=$(THREADS)
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen
+REGFILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+TILE_VIEWS := $(TILE)/merge_tile.lef $(TILE)/merge_tile_SS.lib $(TILE)/merge_tile_FF.lib
+
+.PHONY: all layout-check floorplan-tile place-tile abstract-tile picture-tile check-tile stage-report \
+	floorplan-top place-top picture-top check-top
+
+all: place-tile abstract-tile place-top
+
+# Rewrite a stamp only when the command or the content of its inputs changes,
+# so that a file that is only touched redoes nothing
+define layout_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(strip $(1))"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Rules for one layout step, given its output, script, inputs and environment
+define layout_step
+$(1).stamp: layout-check $(3)
+	$$(call layout_stamp,$(4) $$(PNR) $(2),$(3) $(2) flow/common.tcl)
+
+$(1): $(1).stamp
+	@echo "layout: $(1), log in $(basename $(1)).log"
+	@$$(LAYOUT_ENV) $(4) $$(PNR) $(2) > $(basename $(1)).log 2>&1 || { tail -30 $(basename $(1)).log; exit 1; }
+endef
+
+# tile
+$(eval $(call layout_step,$(TILE)/floorplan.odb,flow/tile/floorplan.tcl,$(TILE)/synth.v flow/tile/settings.tcl,))
+$(eval $(call layout_step,$(TILE)/scan.odb,flow/tile/scan_swap.tcl,$(TILE)/floorplan.odb flow/tile/settings.tcl flow/scan.tcl,))
+$(eval $(call layout_step,$(TILE)/pdn.odb,flow/tile/pdn.tcl,$(TILE)/scan.odb flow/tile/settings.tcl,))
+$(eval $(call layout_step,$(TILE)/placed.odb,flow/tile/place.tcl,$(TILE)/pdn.odb flow/tile/settings.tcl flow/scan.tcl $(TILE_SDC),SDC=$(TILE_SDC)))
+$(eval $(call layout_step,$(TILE)/merge_tile.lef,flow/tile/abstract_lef.tcl,$(TILE)/placed.odb flow/tile/settings.tcl,))
+$(eval $(call layout_step,$(TILE)/merge_tile_SS.lib,flow/tile/timing_model.tcl,$(TILE)/placed.odb flow/tile/settings.tcl $(TILE_SDC),SDC=$(TILE_SDC) CORNER=SS))
+$(eval $(call layout_step,$(TILE)/merge_tile_FF.lib,flow/tile/timing_model.tcl,$(TILE)/placed.odb flow/tile/settings.tcl $(TILE_SDC),SDC=$(TILE_SDC) CORNER=FF))
+$(eval $(call layout_step,$(TILE)/stage_report.txt,scripts/stage_report.tcl,$(TILE)/placed.odb $(TILE_SDC),SDC=$(TILE_SDC)))
+
+floorplan-tile: $(TILE)/pdn.odb
+place-tile: $(TILE)/placed.odb $(TILE)/stage_report.txt
+	@grep -E 'stages:' $(TILE)/stage_report.txt
+	@grep -E '^(worst slack|tns)' $(TILE)/place_timing.rpt
+abstract-tile: $(TILE_VIEWS)
+stage-report: $(TILE)/stage_report.txt
+	@cat $<
+
+# top
+$(eval $(call layout_step,$(TOP)/floorplan.odb,flow/top/floorplan.tcl,$(TOP)/synth.v $(TILE_VIEWS) flow/top/settings.tcl,))
+$(eval $(call layout_step,$(TOP)/scan.odb,flow/top/scan_swap.tcl,$(TOP)/floorplan.odb flow/top/settings.tcl flow/scan.tcl,))
+$(eval $(call layout_step,$(TOP)/pdn.odb,flow/top/pdn.tcl,$(TOP)/scan.odb flow/top/settings.tcl,))
+$(eval $(call layout_step,$(TOP)/placed.odb,flow/top/place.tcl,$(TOP)/pdn.odb flow/top/settings.tcl flow/scan.tcl $(TOP_SDC),SDC=$(TOP_SDC)))
+
+floorplan-top: $(TOP)/pdn.odb
+place-top: $(TOP)/placed.odb
+	@grep -E '^(worst slack|tns)' $(TOP)/place_timing.rpt
+
+# pictures of the placed levels
+$(TILE)/placed.png: $(TILE)/placed.odb scripts/picture.tcl
+	PICTURE_DEF=$(TILE)/placed.def PICTURE_PNG=$@ $(PICTURE_ENV) $(OPENROAD) scripts/picture.tcl > $(TILE)/picture.log 2>&1
+
+$(TOP)/placed.png: $(TOP)/placed.odb scripts/picture.tcl
+	PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ MACRO_LEFS="$(REGFILE_LEFS) $(TILE)/merge_tile.lef" \
+	  $(PICTURE_ENV) $(OPENROAD) scripts/picture.tcl > $(TOP)/picture.log 2>&1
+
+picture-tile: $(TILE)/placed.png
+picture-top: $(TOP)/placed.png
+
+# floorplan and scan checks on the placed layouts
+check-tile:
+	CHECK_LEVEL=merge_tile CHECK_DEF=$(TILE)/placed.def $(OPENROAD) scripts/check_floorplan.tcl
+
+check-top:
+	CHECK_LEVEL=margaret_mfnr CHECK_DEF=$(TOP)/placed.def MACRO_LEFS="$(REGFILE_LEFS) $(TILE)/merge_tile.lef" \
+	  $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,171 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+set netlist [file join $build_root $level synth.v]
+set flavours [netlist_flavours $netlist]
+set tile_dir [file join $build_root $tile_level]
+
+# Read the kit, the macros and the netlist
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [cell_lefs $flavours] {
+  read_lef $lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $platform_dir/lef/fakeregfile_64x64.lef
+read_lef [file join $tile_dir $tile_level.lef]
+read_libs [cell_libs $flavours SS]
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty [file join $tile_dir ${tile_level}_SS.lib]
+read_verilog $netlist
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the die around the tile array
+set tile_master [$db findMaster $tile_level]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set array_width [expr {4 * $tile_width + 3 * $channel_width}]
+set array_height [expr {2 * $tile_height + $spine_height}]
+set die_width [snap_up [expr {$west_band + $array_width + $east_band}] 0.432]
+set die_height [snap_up [expr {$die_width / $aspect_ratio}] 0.54]
+if {$die_height < $array_height + 2 * $core_margin_y + 4} {
+  error "tile array of $array_height um does not fit a die $die_height um high"
+}
+puts [format "tile %.3f x %.3f um, array %.3f x %.3f um, die %.3f x %.3f um" \
+  $tile_width $tile_height $array_width $array_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the tiles, north row upright and south row mirrored, so that all pins face the spine
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_level} {
+    lappend tiles [$inst getName]
+  }
+}
+set tiles [lsort -dictionary $tiles]
+if {[llength $tiles] != 8} {
+  error "expected 8 tiles, found [llength $tiles]"
+}
+set spine_bottom [expr {$die_height / 2 - $spine_height / 2}]
+set spine_top [expr {$die_height / 2 + $spine_height / 2}]
+set index 0
+foreach name $tiles {
+  set column [expr {$index % 4}]
+  set x [expr {$west_band + $column * ($tile_width + $channel_width)}]
+  if {$index < 4} {
+    place_macro -macro_name $name -location [list $x $spine_top] -orientation R0
+  } else {
+    place_macro -macro_name $name -location [list $x [expr {$spine_bottom - $tile_height}]] -orientation MX
+  }
+  incr index
+}
+
+# Keep cells out of the column channels, which are for routing only
+foreach row [list [lrange $tiles 0 3] [lrange $tiles 4 7]] {
+  for {set column 1} {$column < 4} {incr column} {
+    set west_box [[$block findInst [lindex $row [expr {$column - 1}]]] getBBox]
+    set east_box [[$block findInst [lindex $row $column]] getBBox]
+    odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]
+  }
+}
+
+# Find the memories by name and master
+proc memories {pattern} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[string match fakeregfile* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc memory_height {name} {
+  return [expr {double([[[$::block findInst $name] getMaster] getHeight]) / $::dbu}]
+}
+
+# Stack memories in a column centred on the die, each with a halo of blockage
+proc place_column {names x orientation gap} {
+  set total [expr {$gap * ([llength $names] - 1)}]
+  foreach name $names {
+    set total [expr {$total + [memory_height $name]}]
+  }
+  set y [expr {$::die_height / 2 - $total / 2}]
+  foreach name $names {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set box [[$::block findInst $name] getBBox]
+    set halo [expr {round($::sram_halo * $::dbu)}]
+    odb::dbBlockage_create $::block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    set y [expr {$y + [memory_height $name] + $gap}]
+  }
+}
+
+# Place the replay memories in two west columns, the first facing the feeders
+# at the west edge and the second facing the spine
+set replay [memories u_replay_*]
+if {[llength $replay] != 9} {
+  error "expected 9 replay memories, found [llength $replay]"
+}
+lassign $replay_columns west_x west_orientation east_x east_orientation
+place_column [lrange $replay 0 4] $west_x $west_orientation $replay_gap
+place_column [lrange $replay 5 end] $east_x $east_orientation $replay_gap
+
+# Place the east column from the south, the coarse line next to the coarse pins
+set east_names {}
+foreach pattern $east_order {
+  lappend east_names {*}[memories $pattern*]
+}
+if {[llength $east_names] != 5} {
+  error "expected 5 east memories, found [llength $east_names]"
+}
+place_column $east_names [expr {$die_width - $east_band + $east_column}] R0 $east_gap
+
+# Insert taps and end caps, with rows cut back from every macro
+set tap_flavour [expr {"R" in $flavours ? "R" : [lindex $flavours 0]}]
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_$tap_flavour \
+  -endcap_master TAPCELL_ASAP7_75t_$tap_flavour \
+  -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+
+# Place the clock at the middle of the north edge
+set clock_x [snap_to_track [expr {$die_width / 2}] $end_pin_layer]
+place_pin -pin_name $clock_port -layer $end_pin_layer -location [list $clock_x $die_height] -force_to_die_boundary
+
+# Place the streams on the west and east edges, north to south
+set west_names [expand_ports $west_pins]
+place_pin_row [lreverse $west_names] west $pin_corner_gap [expr {$die_height - $pin_corner_gap}] $side_pin_layer
+set east_names [expand_ports $east_pins]
+place_pin_row [lreverse $east_names] east [expr {$die_height / 2 - 20}] [expr {$die_height / 2 + 20}] $side_pin_layer
+
+# Place the coarse stream under the east band, next to the coarse line
+set east_start [expr {$die_width - $east_band}]
+set south_names [expand_ports $south_pins]
+place_pin_row $south_names south [expr {$east_start + 4}] [expr {$die_width - $pin_corner_gap}] $end_pin_layer
+
+# Place test, reset and scan pins west of the clock and APB over the east band
+set north_west_names [expand_ports $north_west_pins]
+place_pin_row $north_west_names north [expr {$clock_x - 40}] [expr {$clock_x - 2}] $end_pin_layer
+set north_east_names [expand_ports $north_east_pins]
+place_pin_row $north_east_names north [expr {$east_start + 4}] [expr {$die_width - $pin_corner_gap}] $end_pin_layer
+
+# Stop on any port that no group names
+set grouped [concat $clock_port $west_names $east_names $south_names $north_west_names $north_east_names]
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $grouped [$bterm getName]] < 0} {
+    error "port [$bterm getName] is in no pin group"
+  }
+}
+
+save_stage $level floorplan

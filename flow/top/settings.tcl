@@ -1,0 +1,53 @@
+# Top layout settings
+
+set design margaret_mfnr
+set level margaret_mfnr
+set tile_level merge_tile
+
+# Outline
+set aspect_ratio 2.0
+set west_band 80.0
+set east_band 76.0
+set channel_width 4.0
+set spine_height 10.0
+set core_margin_x 1.296
+set core_margin_y 1.08
+set tap_distance 25
+
+# Macros
+set sram_halo 2.0
+set row_halo_x 2.0
+set row_halo_y 2.16
+set replay_columns {24.0 R0 48.0 MY}
+set replay_gap 6.0
+set east_column 40.0
+set east_gap 4.0
+set east_order {u_coarse_line u_ola_acc0 u_ola_acc1 u_ola_acc2 u_ola_acc3}
+
+# Layers
+set min_routing_layer M2
+set max_routing_layer M7
+set expected_max_layer M7
+set side_pin_layer M4
+set end_pin_layer M5
+
+# Pins
+set pin_corner_gap 4.0
+set clock_port clk_pix
+set west_pins {ref_* alt0_* alt1_* alt2_* alt3_* alt4_* alt5_* alt6_* alt7_*}
+set east_pins {merged_*}
+set south_pins {coarse_*}
+set north_west_pins {rst_pix_n test_mode scan_en scan_in* scan_out*}
+set north_east_pins {apb_clk apb_rst_n apb_p*}
+
+# Scan
+set scan_chain_count 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_max_fanout 24
+set scan_exclude {*rst*_sync* *reset_sync*}
+set sync_first_stage *first_stage*
+
+# Placement
+set place_density 0.60
