@@ -342,8 +342,12 @@ alternates, and the coarse stream) has ``tready`` high and drops beats,
 each stream on its own, until a beat with ``tuser[0]`` set (for the coarse
 stream ``coarse_tuser[1]``). That beat and those after it are taken
 normally. So sources that continue through the reset resume at the next
-burst, and the streams stay aligned. The first merged quad after the reset
-belongs to that burst.
+burst, and the streams stay aligned. The coarse stream's marker counts only
+once the reference stream has resynchronized, so both resume at the same
+burst. The DMA must therefore send no coarse data of a burst after the next
+burst's first reference quad, which holds in normal operation because a
+burst's coarse data is read while its own tiles are admitted. The first
+merged quad after the reset belongs to that burst.
 
 After ``apb_rst_n``, registers read their reset values, ``VALID`` is clear,
 and the pixel side keeps merging with the set it holds. If ``rst_pix_n``

@@ -4,6 +4,7 @@ module coarse_line_control (
   input  wire        clk_pix,
   input  wire        rst_n,
   input  wire        ports_enabled,
+  input  wire        reference_synced,
   input  wire        coarse_tvalid,
   output wire        coarse_tready,
   input  wire [63:0] coarse_tdata,
@@ -54,7 +55,9 @@ module coarse_line_control (
 
   // decode the offered beat
   wire accept = coarse_tvalid & coarse_tready;
-  wire keep = accept & (~dropping_q | coarse_tuser[1]);
+  // A burst marker counts only once the reference stream has resynchronized, so that
+  // both streams resume at the same burst after a pixel reset.
+  wire keep = accept & (~dropping_q | (coarse_tuser[1] & reference_synced));
   wire starts = delivery_start_q | dropping_q;
   wire four_rows = starts ? coarse_tuser[0] : four_rows_q;
   wire row_parity = starts ? (~coarse_tuser[0] & ~row_parity_q) : row_parity_q;

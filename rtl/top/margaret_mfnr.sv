@@ -249,6 +249,8 @@ module margaret_mfnr (
   );
 
   // feed the input streams
+  logic [8:0] stream_synced;
+
   stream_feeder u_feed_ref (
     .clk_pix    (clk_pix),
     .rst_n      (rst_front_n),
@@ -259,6 +261,7 @@ module margaret_mfnr (
     .s_tdata    (ref_tdata),
     .s_tlast    (ref_tlast),
     .s_tuser    (ref_tuser),
+    .synced_out (stream_synced[0]),
     .head_valid (head_valid[0]),
     .head_data  (head_data[0]),
     .head_last  (head_last[0]),
@@ -276,6 +279,7 @@ module margaret_mfnr (
     .s_tdata    (alt0_tdata),
     .s_tlast    (alt0_tlast),
     .s_tuser    (alt0_tuser),
+    .synced_out (stream_synced[1]),
     .head_valid (head_valid[1]),
     .head_data  (head_data[1]),
     .head_last  (head_last[1]),
@@ -293,6 +297,7 @@ module margaret_mfnr (
     .s_tdata    (alt1_tdata),
     .s_tlast    (alt1_tlast),
     .s_tuser    (alt1_tuser),
+    .synced_out (stream_synced[2]),
     .head_valid (head_valid[2]),
     .head_data  (head_data[2]),
     .head_last  (head_last[2]),
@@ -310,6 +315,7 @@ module margaret_mfnr (
     .s_tdata    (alt2_tdata),
     .s_tlast    (alt2_tlast),
     .s_tuser    (alt2_tuser),
+    .synced_out (stream_synced[3]),
     .head_valid (head_valid[3]),
     .head_data  (head_data[3]),
     .head_last  (head_last[3]),
@@ -327,6 +333,7 @@ module margaret_mfnr (
     .s_tdata    (alt3_tdata),
     .s_tlast    (alt3_tlast),
     .s_tuser    (alt3_tuser),
+    .synced_out (stream_synced[4]),
     .head_valid (head_valid[4]),
     .head_data  (head_data[4]),
     .head_last  (head_last[4]),
@@ -344,6 +351,7 @@ module margaret_mfnr (
     .s_tdata    (alt4_tdata),
     .s_tlast    (alt4_tlast),
     .s_tuser    (alt4_tuser),
+    .synced_out (stream_synced[5]),
     .head_valid (head_valid[5]),
     .head_data  (head_data[5]),
     .head_last  (head_last[5]),
@@ -361,6 +369,7 @@ module margaret_mfnr (
     .s_tdata    (alt5_tdata),
     .s_tlast    (alt5_tlast),
     .s_tuser    (alt5_tuser),
+    .synced_out (stream_synced[6]),
     .head_valid (head_valid[6]),
     .head_data  (head_data[6]),
     .head_last  (head_last[6]),
@@ -378,6 +387,7 @@ module margaret_mfnr (
     .s_tdata    (alt6_tdata),
     .s_tlast    (alt6_tlast),
     .s_tuser    (alt6_tuser),
+    .synced_out (stream_synced[7]),
     .head_valid (head_valid[7]),
     .head_data  (head_data[7]),
     .head_last  (head_last[7]),
@@ -395,6 +405,7 @@ module margaret_mfnr (
     .s_tdata    (alt7_tdata),
     .s_tlast    (alt7_tlast),
     .s_tuser    (alt7_tuser),
+    .synced_out (stream_synced[8]),
     .head_valid (head_valid[8]),
     .head_data  (head_data[8]),
     .head_last  (head_last[8]),
@@ -954,6 +965,7 @@ module margaret_mfnr (
     .set_frames       (active_frames),
     .set_window       (active_window),
     .ports_enabled    (settings_held),
+    .reference_synced (stream_synced[0]),
     .rp_valid         (rp_valid),
     .rp_ref           (source_replay_ref),
     .rp_row           (rp_row),

@@ -10,6 +10,7 @@ module stream_feeder (
   input  wire [63:0] s_tdata,
   input  wire        s_tlast,
   input  wire [7:0]  s_tuser,
+  output wire        synced_out,
   output wire        head_valid,
   output wire [63:0] head_data,
   output wire        head_last,
@@ -29,6 +30,8 @@ module stream_feeder (
   logic        load_head;
   logic        skid_full_next;
   logic [72:0] in_beat;
+
+  assign synced_out = synced;
 
   // gate ready with the synchronized reset
   assign s_tready = ready_q && port_rst_n;
