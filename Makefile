@@ -10,7 +10,7 @@ TOP_SDC := constraints/margaret_mfnr.func.sdc
 LAYOUT_ENV = BUILD_ROOT=build THREADS=$(THREADS)
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen
 REGFILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-TILE_VIEWS := $(TILE)/merge_tile.lef $(TILE)/merge_tile_SS.lib $(TILE)/merge_tile_FF.lib
+TILE_VIEWS := $(TILE)/merge_tile.lef $(TILE)/merge_tile_SS.lib $(TILE)/merge_tile_TT.lib $(TILE)/merge_tile_FF.lib
 
 .PHONY: all layout-check floorplan-tile place-tile abstract-tile picture-tile check-tile stage-report \
 	floorplan-top place-top picture-top check-top
@@ -43,6 +43,7 @@ $(eval $(call layout_step,$(TILE)/placed.odb,flow/tile/place.tcl,$(TILE)/pdn.odb
 $(eval $(call layout_step,$(TILE)/merge_tile.lef,flow/tile/abstract_lef.tcl,$(TILE)/placed.odb flow/tile/settings.tcl,))
 $(eval $(call layout_step,$(TILE)/merge_tile_SS.lib,flow/tile/timing_model.tcl,$(TILE)/placed.odb flow/tile/settings.tcl $(TILE_SDC),SDC=$(TILE_SDC) CORNER=SS))
 $(eval $(call layout_step,$(TILE)/merge_tile_FF.lib,flow/tile/timing_model.tcl,$(TILE)/placed.odb flow/tile/settings.tcl $(TILE_SDC),SDC=$(TILE_SDC) CORNER=FF))
+$(eval $(call layout_step,$(TILE)/merge_tile_TT.lib,flow/tile/timing_model.tcl,$(TILE)/placed.odb flow/tile/settings.tcl $(TILE_SDC),SDC=$(TILE_SDC) CORNER=TT))
 $(eval $(call layout_step,$(TILE)/stage_report.txt,scripts/stage_report.tcl,$(TILE)/placed.odb $(TILE_SDC),SDC=$(TILE_SDC)))
 
 floorplan-tile: $(TILE)/pdn.odb

@@ -24,9 +24,9 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "merge_tile"
-lef = "build/merge_tile/views/merge_tile.lef"
+lef = "build/merge_tile/merge_tile.lef"
 gds = "build/merge_tile/final.gds"
-lib = { slow = "build/merge_tile/views/merge_tile_slow.lib", typical = "build/merge_tile/views/merge_tile_typical.lib", fast = "build/merge_tile/views/merge_tile_fast.lib" }
+lib = { slow = "build/merge_tile/merge_tile_SS.lib", typical = "build/merge_tile/merge_tile_TT.lib", fast = "build/merge_tile/merge_tile_FF.lib" }
 report = "build/signoff/merge_tile/report.json"
 
 [[inserted]]

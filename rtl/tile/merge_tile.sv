@@ -1,7 +1,7 @@
 // Merge tile
 
 module merge_tile #(
-  parameter int WEIGHT_UNITS = 2
+  parameter int WEIGHT_UNITS = 4
 ) (
   input  wire        clk_pix,
   input  wire        rst_n,

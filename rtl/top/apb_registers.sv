@@ -3,6 +3,7 @@
 module apb_registers (
   input  wire           apb_clk,
   input  wire           rst_n,
+  input  wire           scan_en,
   input  wire           apb_psel,
   input  wire           apb_penable,
   input  wire           apb_pwrite,
@@ -55,6 +56,7 @@ module apb_registers (
   logic [2:0]  noise_level;
   logic [1:0]  noise_channel;
   logic [1:0]  noise_field;
+  logic [1:0]  field_index;
 
   // write data checks
   logic [3:0] frames_value;
@@ -88,6 +90,9 @@ module apb_registers (
   assign noise_level   = noise_offset[8:6];
   assign noise_channel = noise_offset[5:4];
   assign noise_field   = noise_offset[3:2];
+  // Keep the field index inside the three fields, so that no read of the
+  // array goes past its end at the unused fourth word.
+  assign field_index   = (noise_field == 2'd3) ? 2'd0 : noise_field;
   assign noise_hit     = apb_paddr >= NOISE_BASE && apb_paddr < NOISE_END && apb_paddr[1:0] == 2'b00 && noise_field != 2'd3;
 
   // check the write data
@@ -123,7 +128,7 @@ module apb_registers (
       read_data[11:0] = staging_window[window_index];
     end
     if (noise_hit) begin
-      read_data[15:0] = staging_noise[noise_level][noise_channel][noise_field];
+      read_data[15:0] = staging_noise[noise_level][noise_channel][field_index];
     end
   end
 
@@ -176,10 +181,10 @@ module apb_registers (
         staging_window[window_index][11:8] <= apb_pwdata[11:8];
       end
       if (noise_hit && apb_pstrb[0]) begin
-        staging_noise[noise_level][noise_channel][noise_field][7:0] <= apb_pwdata[7:0];
+        staging_noise[noise_level][noise_channel][field_index][7:0] <= apb_pwdata[7:0];
       end
       if (noise_hit && apb_pstrb[1]) begin
-        staging_noise[noise_level][noise_channel][noise_field][15:8] <= apb_pwdata[15:8];
+        staging_noise[noise_level][noise_channel][field_index][15:8] <= apb_pwdata[15:8];
       end
     end
   end
@@ -197,14 +202,22 @@ module apb_registers (
     end
   end
 
+  // gate the committed set's clock with the commit
+  logic commit_clk;
+
+  clock_gate u_commit_gate (
+    .clk         (apb_clk),
+    .enable      (commit_now),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
   // The committed set has no reset, so a transfer that an APB reset cuts
   // short still finds stable data on the pixel side.
-  always_ff @(posedge apb_clk) begin
-    if (commit_now) begin
-      committed_frames_q <= staging_frames;
-      committed_window_q <= staging_window_flat;
-      committed_noise_q  <= staging_noise_flat;
-    end
+  always_ff @(posedge commit_clk) begin
+    committed_frames_q <= staging_frames;
+    committed_window_q <= staging_window_flat;
+    committed_noise_q  <= staging_noise_flat;
   end
 
   assign committed_frames = committed_frames_q;

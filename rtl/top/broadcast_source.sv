@@ -24,10 +24,10 @@ module broadcast_source (
   output logic          live_last,
   output logic [63:0]   live_ref,
   output logic [511:0]  live_alt,
-  output logic          replay_valid,
-  output logic          replay_first,
-  output logic [63:0]   replay_ref,
-  output logic [511:0]  replay_alt,
+  output wire           replay_valid,
+  output wire           replay_first,
+  output wire  [63:0]   replay_ref,
+  output wire  [511:0]  replay_alt,
   output wire  [63:0]   noise_slope,
   output wire  [63:0]   noise_offset,
   output wire  [63:0]   noise_shrink
@@ -58,23 +58,24 @@ module broadcast_source (
     if (!rst_n) begin
       live_valid   <= 1'b0;
       live_last    <= 1'b0;
-      replay_valid <= 1'b0;
-      replay_first <= 1'b0;
     end else begin
       live_valid   <= live_fire;
       live_last    <= live_fire_last;
-      replay_valid <= replay_out_valid;
-      replay_first <= replay_out_first;
     end
   end
 
-  // quads
+  // live quads
   always_ff @(posedge clk_pix) begin
-    live_ref   <= ref_head_data;
-    live_alt   <= alt_head_data;
-    replay_ref <= replay_ref_data;
-    replay_alt <= replay_alt_data;
+    live_ref <= ref_head_data;
+    live_alt <= alt_head_data;
   end
+
+  // The macros' outputs are registers already, so replayed quads go on to
+  // the column hops without another stage.
+  assign replay_valid = replay_out_valid;
+  assign replay_first = replay_out_first;
+  assign replay_ref   = replay_ref_data;
+  assign replay_alt   = replay_alt_data;
 
   // decode the level
   always_comb begin

@@ -30,9 +30,9 @@ module column_hop (
   (* keep *) output logic [63:0] replay_ref,
   (* keep *) output logic [63:0] replay_alt_north,
   (* keep *) output logic [63:0] replay_alt_south,
-  (* keep *) output logic [63:0] noise_slope,
-  (* keep *) output logic [63:0] noise_offset,
-  (* keep *) output logic [63:0] noise_shrink
+  output wire         [63:0] noise_slope,
+  output wire         [63:0] noise_offset,
+  output wire         [63:0] noise_shrink
 );
 
   // control
@@ -50,7 +50,7 @@ module column_hop (
     end
   end
 
-  // quads and noise
+  // quads
   always_ff @(posedge clk_pix) begin
     live_ref         <= in_live_ref;
     live_alt_north   <= in_live_alt_north;
@@ -58,9 +58,12 @@ module column_hop (
     replay_ref       <= in_replay_ref;
     replay_alt_north <= in_replay_alt_north;
     replay_alt_south <= in_replay_alt_south;
-    noise_slope      <= in_noise_slope;
-    noise_offset     <= in_noise_offset;
-    noise_shrink     <= in_noise_shrink;
   end
+
+  // Noise changes only between levels, and a tile samples it with its last
+  // live quad, so it goes from the source register to the tiles without a hop.
+  assign noise_slope  = in_noise_slope;
+  assign noise_offset = in_noise_offset;
+  assign noise_shrink = in_noise_shrink;
 
 endmodule

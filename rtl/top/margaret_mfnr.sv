@@ -1077,6 +1077,7 @@ module margaret_mfnr (
   apb_registers u_apb (
     .apb_clk             (apb_clk),
     .rst_n               (rst_apb_sync_n),
+    .scan_en             (scan_en),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),
@@ -1120,6 +1121,7 @@ module margaret_mfnr (
   settings_receiver u_settings (
     .clk_pix               (clk_pix),
     .rst_n                 (rst_settings_n),
+    .scan_en               (scan_en),
     .settings_request_sync (settings_request_sync),
     .settings_ack          (settings_ack),
     .settings_fetch        (settings_fetch),

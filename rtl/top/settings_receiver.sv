@@ -3,6 +3,7 @@
 module settings_receiver (
   input  wire           clk_pix,
   input  wire           rst_n,
+  input  wire           scan_en,
   input  wire           settings_request_sync,
   output wire           settings_ack,
   output wire           settings_fetch,
@@ -46,13 +47,21 @@ module settings_receiver (
   end
 
   // The committed set comes from apb_clk and is stable only while the
-  // synchronized request is high. Load it through the handshake enable alone.
-  always_ff @(posedge clk_pix) begin
-    if (take) begin
-      active_frames_q <= committed_frames;
-      active_window_q <= committed_window;
-      active_noise_q  <= committed_noise;
-    end
+  // synchronized request is high. Load it through a clock gate whose enable
+  // comes from the handshake alone.
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk         (clk_pix),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    active_frames_q <= committed_frames;
+    active_window_q <= committed_window;
+    active_noise_q  <= committed_noise;
   end
 
   assign settings_ack   = ack;

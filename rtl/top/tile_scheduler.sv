@@ -50,7 +50,7 @@ module tile_scheduler (
 
   // The read address of quad 0 reaches the macros this many cycles after
   // the join takes the tile's last live quad.
-  localparam int REPLAY_READ_DELAY = 25;
+  localparam int REPLAY_READ_DELAY = 26;
 
   localparam int CREDIT_LIMIT = 5;
 
@@ -105,8 +105,6 @@ module tile_scheduler (
   logic [5:0] read_quad;
   logic       read_parity;
   tile_info_t read_info;
-  logic [5:0] out_quad;
-  tile_info_t out_info;
 
   // decode active streams
   assign stream_active[0] = 1'b1;
@@ -267,17 +265,13 @@ module tile_scheduler (
     if (!rst_n) begin
       replay_out_valid <= 1'b0;
       replay_out_first <= 1'b0;
-      out_quad         <= '0;
-      out_info         <= '0;
     end else begin
       replay_out_valid <= replay_rd_en;
       replay_out_first <= replay_rd_en && read_quad == 6'd0;
-      out_quad         <= read_quad;
-      out_info         <= read_info;
     end
   end
 
-  // present metadata with the broadcast source
+  // present metadata with the macro output
   always_ff @(posedge clk_pix) begin
     if (!rst_n) begin
       rp_valid       <= 1'b0;
@@ -291,16 +285,16 @@ module tile_scheduler (
       rp_level_first <= 1'b0;
       rp_burst_first <= 1'b0;
     end else begin
-      rp_valid       <= replay_out_valid;
-      rp_row         <= out_quad[5:3];
-      rp_col         <= out_quad[2:0];
-      rp_tile        <= out_info.tile;
-      rp_first_row   <= out_info.first_row;
-      rp_last_row    <= out_info.last_row;
-      rp_coarsest    <= out_info.coarsest;
-      rp_strip_first <= out_info.strip_first;
-      rp_level_first <= out_info.level_first;
-      rp_burst_first <= out_info.burst_first;
+      rp_valid       <= replay_rd_en;
+      rp_row         <= read_quad[5:3];
+      rp_col         <= read_quad[2:0];
+      rp_tile        <= read_info.tile;
+      rp_first_row   <= read_info.first_row;
+      rp_last_row    <= read_info.last_row;
+      rp_coarsest    <= read_info.coarsest;
+      rp_strip_first <= read_info.strip_first;
+      rp_level_first <= read_info.level_first;
+      rp_burst_first <= read_info.burst_first;
     end
   end
 
