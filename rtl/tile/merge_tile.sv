@@ -202,10 +202,10 @@ module merge_tile #(
   assign scan_in_unused = scan_in;
   assign scan_out = '0;
 
-  // Count the cycles since reset, up to 31, so that the checks below only
-  // look back over history that no reset has cleared.
+  // Count the cycles since reset or scan shift, up to 31, so that the checks
+  // below only look back over history that neither has disturbed.
   always_ff @(posedge clk_pix) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q || scan_en) begin
       settled_cycles_q <= '0;
     end else if (settled_cycles_q != 5'd31) begin
       settled_cycles_q <= settled_cycles_q + 5'd1;
@@ -213,21 +213,21 @@ module merge_tile #(
   end
 
   // merge latency
-  merge_latency_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q)
+  merge_latency_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q || scan_en)
     settled_cycles_q < 5'(MERGE_LATENCY) || merge_valid_q == $past(replay_valid_q, MERGE_LATENCY));
 
   // Check each weight write at its fixed cycle, and the last one against the
   // replay. The bound fails on every tile for a unit count that is too small.
-  weight_bound_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q)
+  weight_bound_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q || scan_en)
     !live_end || WEIGHT_LATENCY <= REPLAY_DELAY);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_weight_check
     localparam int WRITE_DELAY = 6 * (c / WEIGHT_UNITS) + 10;
 
-    weight_even_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q)
+    weight_even_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q || scan_en)
       settled_cycles_q < 5'(WRITE_DELAY) || !$past(live_end && !live_parity_q, WRITE_DELAY) || (write_even[c] && !write_odd[c]));
 
-    weight_odd_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q)
+    weight_odd_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q || scan_en)
       settled_cycles_q < 5'(WRITE_DELAY) || !$past(live_end && live_parity_q, WRITE_DELAY) || (write_odd[c] && !write_even[c]));
   end
 
