@@ -40,6 +40,7 @@ $(eval $(call layout_step,$(TILE)/floorplan.odb,flow/tile/floorplan.tcl,$(TILE)/
 $(eval $(call layout_step,$(TILE)/scan.odb,flow/tile/scan_swap.tcl,$(TILE)/floorplan.odb flow/tile/settings.tcl flow/scan.tcl,))
 $(eval $(call layout_step,$(TILE)/pdn.odb,flow/tile/pdn.tcl,$(TILE)/scan.odb flow/tile/settings.tcl,))
 $(eval $(call layout_step,$(TILE)/placed.odb,flow/tile/place.tcl,$(TILE)/pdn.odb flow/tile/settings.tcl flow/scan.tcl $(TILE_SDC),SDC=$(TILE_SDC)))
+$(eval $(call layout_step,$(TILE)/placed_netlist.v,flow/write_netlist.tcl,$(TILE)/placed.odb,LEVEL=merge_tile STAGE=placed))
 $(eval $(call layout_step,$(TILE)/merge_tile.lef,flow/tile/abstract_lef.tcl,$(TILE)/placed.odb flow/tile/settings.tcl,))
 $(eval $(call layout_step,$(TILE)/merge_tile_SS.lib,flow/tile/timing_model.tcl,$(TILE)/placed.odb flow/tile/settings.tcl $(TILE_SDC),SDC=$(TILE_SDC) CORNER=SS))
 $(eval $(call layout_step,$(TILE)/merge_tile_FF.lib,flow/tile/timing_model.tcl,$(TILE)/placed.odb flow/tile/settings.tcl $(TILE_SDC),SDC=$(TILE_SDC) CORNER=FF))
@@ -82,3 +83,36 @@ check-tile:
 check-top:
 	CHECK_LEVEL=margaret_mfnr CHECK_DEF=$(TOP)/placed.def MACRO_LEFS="$(REGFILE_LEFS) $(TILE)/merge_tile.lef" \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# flow sanity on the placed tile: constraints that match nothing, unconstrained endpoints, supplies, macros
+flow-check-tile: $(TILE)/placed.odb
+	CHECK_DEF=$(TILE)/placed.def CHECK_SDC=$(TILE_SDC) $(OPENROAD) scripts/flow_check.tcl > $(TILE)/flow_check.log 2>&1 \
+	  || { grep -E 'PASS|FAIL|Error' $(TILE)/flow_check.log; exit 1; }
+	@grep -E 'PASS|FAIL|flow check' $(TILE)/flow_check.log
+
+# equivalence of the placed tile, scan swapped and stitched, with the RTL
+equiv-placed-tile: $(TILE)/placed_netlist.v
+	$(MAKE) equiv-tile TILE_EQUIV_NETLIST=$(TILE)/placed_netlist.v
+
+# sign-off checks that need no layout, and the early checks of each level
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+function-top:
+	signoff run signoff/margaret_mfnr.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/ci/top_function
+
+function-tile:
+	signoff run signoff/merge_tile.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/ci/tile_function
+
+early-tile: $(TILE)/placed.odb
+	signoff run signoff/merge_tile.toml --early $(TILE)/placed.def -j $(THREADS) --out build/ci/tile_early
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/margaret_mfnr.toml --early $(TOP)/synth.v -j $(THREADS) --out build/ci/top_early
+
+model-tests:
+	$(PYTHON) -m unittest discover -s model -v
+
+# the project's test command
+check: model-tests function-top function-tile place-tile flow-check-tile equiv-placed-tile check-tile early-tile early-top
+	@echo "check: all passed"
+
+.PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check

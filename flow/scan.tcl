@@ -199,6 +199,8 @@ proc stitch_scan_chains {block count in_port out_port first_stage_pattern flavou
     lappend chains $chain
     incr index
   }
+  # connect the supplies of the cells added at the chain ends
+  global_connect
   return $chains
 }
 

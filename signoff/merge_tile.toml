@@ -27,3 +27,20 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# tile ports: the starting split of 0.65 of the period outside the tile
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.619]
+output_ns = [0.0, 0.619]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
