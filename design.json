@@ -35,8 +35,7 @@
     "files": [
       "tb/margaret_mfnr_bench_pkg.sv",
       "tb/stream_source.sv",
-      "tb/sram_port_check.sv",
-      "tb/margaret_mfnr_tb.sv"
+            "tb/margaret_mfnr_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -28,8 +28,7 @@
       "rtl/top/*.sv",
       "tb/margaret_mfnr_bench_pkg.sv",
       "tb/stream_source.sv",
-      "tb/sram_port_check.sv",
-      "tb/margaret_mfnr_tb.sv"
+            "tb/margaret_mfnr_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -206,7 +206,11 @@ row's delivery. ``coarse_tuser[0]`` marks a strip's first quad and
 has no coarse data.
 
 The coarse stream may run ahead of the tiles by up to one tile row, and
-``coarse_tready`` stays low while the next entry is still in use.
+``coarse_tready`` stays low while the next entry is still in use. A
+burst's first coarse beat is offered only after the burst's first
+reference quad has been taken. This holds by itself in use, because the
+coarse data of a burst is the block's own output of that burst's coarser
+level.
 
 Output stream
 -------------
@@ -310,8 +314,9 @@ Where requests meet
      - changes the staging register only; ``N`` applies with the next
        committed set at a burst's first tile
    * - APB access during ``rst_pix_n``
-     - completes normally. A commit is held (``BUSY``) until the pixel side
-       is out of reset and takes it.
+     - completes normally. The pixel side asks for the committed set only
+       once its reset has ended, so a commit during the reset is taken, held
+       (``BUSY``) until the pixel side is out of reset, and loaded then.
    * - ``clk_pix`` access (admission, replay) during ``apb_rst_n``
      - unaffected; the pixel side keeps its settings
    * - ``apb_rst_n`` during a settings transfer

@@ -31,18 +31,23 @@ module settings_receiver (
   assign take = rst_n && settings_request_sync && !ack && (!held || apply_allowed);
 
   // Keep fetch in a flop of its own rather than inverting held, because it
-  // feeds a synchronizer in the APB domain.
+  // feeds a synchronizer in the APB domain. It stays low during the reset, so
+  // that the APB side stays free to take a commit until the pixel side can
+  // load a set.
   always_ff @(posedge clk_pix) begin
     if (!rst_n) begin
       ack   <= 1'b0;
       held  <= 1'b0;
-      fetch <= 1'b1;
+      fetch <= 1'b0;
     end else if (take) begin
       ack   <= 1'b1;
       held  <= 1'b1;
       fetch <= 1'b0;
-    end else if (!settings_request_sync) begin
-      ack <= 1'b0;
+    end else begin
+      fetch <= !held;
+      if (!settings_request_sync) begin
+        ack <= 1'b0;
+      end
     end
   end
 
