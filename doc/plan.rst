@@ -464,6 +464,33 @@ No register on the reference, valid or weight broadcasts drives more than
 24 loads. Valid drives clock-gate enables, not register enables. Where a
 broadcast needs more loads, the RTL holds explicit clones.
 
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - registers
+     - planned before synthesis
+   * - tile, four weight units
+     - 22,630
+     - 3,385
+     - 28,000
+   * - top, own cells
+     - 45,567
+     - 14,285
+     - 16,000
+
+``WEIGHT_UNITS`` is 4. Two to four units meet the 26-cycle weight latency
+(17, 17 and 11 cycles) and one does not (29), and four comes nearest the
+planned tile size. No count reaches 28,000 cells, so the tile's estimate
+is corrected to about 23,000. The top's own cells are mostly registers: the
+three copies of the 1,636-bit settings, the feeders and broadcast hops, and
+the back end's pipelines. Its estimate is corrected to about 46,000, within
+the 48,000 that its size check allows.
+
 Floorplan
 ---------
 
@@ -471,9 +498,10 @@ Floorplan
    :header-rows: 1
 
    * - item
-     - plan (estimate until the first synthesis)
+     - plan
    * - tile
-     - core about 68 x 95 um, 1.4:1 tall, 58% starting utilization, M1 to M5
+     - core 64.368 x 90.180 um from the synthesized area at 58% with 10%
+       for the scan swap, 1.4:1 tall, M1 to M5
    * - tile array
      - 4 columns x 2 rows, 4 um channels between columns, a 10 um spine
        between the rows
