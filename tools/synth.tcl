@@ -47,6 +47,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# keep the top's units
+# Group the top's cells by module, so that every cell name begins with its unit
+# and the layout can place each unit in its band. Logic is still optimised
+# across the borders and the netlist is written flat, because kept borders
+# cost an inverter on every register output that leaves a unit.
+set netlist_flags {}
+if {$top eq "margaret_mfnr"} {
+    set_keep_hierarchy -all -across
+    set netlist_flags {-flat -paths}
+}
+
 # read the RTL
 set rtl_options [list -top $top -ignore_assertions]
 foreach parameter [dict get $options parameters] {
@@ -101,6 +112,6 @@ dict for {flavor count} $counts {
 close $share_file
 
 # write the netlist and the constraints as read
-write_netlist $out/synth.v
+write_netlist {*}$netlist_flags $out/synth.v
 file copy -force $sdc $out/synth.sdc
 puts "synth: wrote $out/synth.v"
