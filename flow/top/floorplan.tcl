@@ -119,8 +119,12 @@ if {[llength $replay] != 9} {
   error "expected 9 replay memories, found [llength $replay]"
 }
 lassign $replay_columns west_x west_orientation east_x east_orientation
+
+# Stack the second column so that the reference buffer lies just north of the
+# spine, because it feeds every column hop and the back end, where an
+# alternate's buffer feeds one column.
 place_column [lrange $replay 0 4] $west_x $west_orientation $replay_gap
-place_column [lrange $replay 5 end] $east_x $east_orientation $replay_gap
+place_column [list {*}[lrange $replay 5 6] [lindex $replay 8] [lindex $replay 7]] $east_x $east_orientation $replay_gap
 
 # Place the east column from the south, the coarse line next to the coarse pins
 set east_names {}

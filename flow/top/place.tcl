@@ -10,14 +10,210 @@ set libs [concat [cell_libs $flavours SS] $lib_dir/fakeregfile_128x64.lib $lib_d
   [file join $tile_dir ${tile_level}_SS.lib]]
 open_stage $level pdn $libs $::env(SDC)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Give M8 and M9 resistance, which the kit leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Find the outline of the bands, the spine and the tile columns
+proc box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::dbu}}]
+}
+
+set core [box_um [$block getCoreArea]]
+lassign $core core_west core_south core_east core_north
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_level} {
+    lappend tiles [$inst getName]
+  }
+}
+set tile_boxes [lmap name [lsort -dictionary $tiles] {box_um [[$block findInst $name] getBBox]}]
+set spine_south [expr {[lindex $tile_boxes 4 3] + $row_halo_y}]
+set spine_north [expr {[lindex $tile_boxes 0 1] - $row_halo_y}]
+set spine_middle [expr {($spine_south + $spine_north) / 2}]
+set array_east [lindex $tile_boxes 3 2]
+set replay_west [expr {[lindex $replay_columns 0] - $sram_halo}]
+set replay_east_box [box_um [[$block findInst u_replay_ref.u_macro] getBBox]]
+set replay_east [expr {[lindex $replay_east_box 2] + $sram_halo}]
+
+# Collect the cells of one unit that feed the given registers, stopping at
+# other registers and at the unit's edge
+proc fanin_cone {unit patterns} {
+  set cone [dict create]
+  set queue {}
+  foreach inst [$::block getInsts] {
+    if {[matches_any [$inst getName] $patterns]} {
+      dict set cone [$inst getName] $inst
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        set name [$source getName]
+        if {![$driver isOutputSignal] || [dict exists $cone $name] || ![string match $unit $name]
+            || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$source getMaster] getName]]} {
+          continue
+        }
+        dict set cone $name $source
+        lappend queue $source
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+# Fence every unit to its part of the floorplan
+# Use inclusive regions, which hold their members in but let repair buffers
+# and the cells of no unit stand anywhere, because buffers join no group.
+proc fence_cells {name boxes cells} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  set area 0.0
+  foreach inst $cells {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    $group addInst $inst
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+  }
+  set room 0.0
+  foreach box $boxes {
+    lassign $box west south east north
+    set room [expr {$room + ($east - $west) * ($north - $south)}]
+  }
+  puts [format "region %-16s %5d cells %7.1f um2 in %7.1f um2" $name $count $area $room]
+}
+
+proc cells_matching {patterns {except {}}} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[matches_any $name $patterns] && ![matches_any $name $except]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Match one copy of the reset pipeline's second and third stages
+proc reset_copy {index} {
+  return [format {u_reset_pipe.stage?\\\[%d\\\]*} $index]
+}
+
+proc fence_units {name boxes patterns} {
+  fence_cells $name $boxes [cells_matching $patterns]
+}
+
+# Return the group of the driver of a cell, or else of one of its loads
+proc neighbour_group {inst} {
+  foreach side {input output} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+        continue
+      }
+      if {$side eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {$side eq "input" && ![$other isOutputSignal]} {
+          continue
+        }
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} {
+          return $group
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Put the APB block, its synchronizers and the settings at the east band's
+# north end. The broadcast source's noise select joins them, so that the 192
+# selected noise bits cross the die instead of all 1,536 noise registers.
+set east_west [expr {$array_east + $channel_width / 2}]
+fence_cells settings [list [list $east_west $apb_south $core_east $core_north]] [concat \
+  [fanin_cone u_broadcast_source.* {u_broadcast_source.noise_source* u_broadcast_source.level_select_clone*}] \
+  [cells_matching [list u_apb.* u_settings.* u_sync_* u_rst_apb_sync.* [reset_copy 2]] u_settings.active_frames_q*]]
+
+# Put the output stage at the east edge beside the merged pins, and the rest
+# of the back end between the spine and the settings
+set sram_east [expr {[lindex [box_um [[$block findInst u_ola_acc0.u_macro] getBBox]] 2] + $sram_halo}]
+set output_south [expr {$spine_middle - $output_reach}]
+set output_north [expr {$spine_middle + $output_reach}]
+fence_units output [list [list $sram_east $output_south $core_east $output_north]] {u_backend.u_drain.u_fifo.*}
+fence_units backend [list \
+  [list $east_west $core_south $sram_east $apb_south] \
+  [list $sram_east $core_south $core_east $output_south] \
+  [list $sram_east $output_north $core_east $apb_south]] [list u_backend.* u_coarse_line.* u_ola_acc* [reset_copy 1]]
+
+# Put the feeders along the west edge
+fence_units feeders [list [list $core_west $core_south $replay_west $core_north]] {u_feed_*}
+
+# Put the scheduler, the broadcast source and the pixel reset at the spine's
+# west end. The frame count is loaded there too, because it enables about a
+# thousand registers of the feeders and the scheduler and few in the back end.
+set west_end [expr {[lindex $tile_boxes 0 0] - $row_halo_x}]
+fence_units broadcast [list [list $replay_east [expr {$spine_middle - $broadcast_reach}] \
+  $west_end [expr {$spine_middle + $broadcast_reach}]]] \
+  [list u_scheduler.* u_broadcast_source.* u_settings.active_frames_q* u_rst_pix_sync.* \
+    u_reset_pipe.stage1* [reset_copy 0]]
+
+# Put each column's hop registers in the spine under its live and replay
+# pins, and the return hops of both its tiles under their merge pins
+for {set column 0} {$column < 4} {incr column} {
+  lassign [lindex $tile_boxes $column] tile_west
+  set hop_west [expr {$tile_west - $channel_width / 2}]
+  set hop_east [expr {$tile_west + $hop_share * ([lindex $tile_boxes $column 2] - $tile_west)}]
+  set return_east [expr {min([lindex $tile_boxes $column 2] + $channel_width / 2, $array_east + $channel_width / 2)}]
+  fence_units column$column [list [list $hop_west $spine_south $hop_east $spine_north]] \
+    [list u_column_hop$column.* [reset_copy [expr {$column + 3}]] [reset_copy [expr {$column + 7}]]]
+  fence_units return$column [list [list $hop_east $spine_south $return_east $spine_north]] \
+    [list u_return_hop$column.* u_return_hop[expr {$column + 4}].*]
+}
+
+# Give the cells of no unit the region of a neighbour
+# The placer keeps loose cells out of every region, and the east band is all
+# regions, so a loose cell of the back end would land north or south of the
+# tile array.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set adopted 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set group [neighbour_group $inst]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr adopted
+    }
+  }
+  puts "pass $pass: $adopted loose cells joined a region"
+}
+
 # Place for timing
-global_placement -timing_driven -density $place_density
+# Keep the netlist unchanged during placement, because buffers put in by the
+# placer join no region and would be pushed out of the bands.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # Put a strip of top flops ahead of the tile chains of each top chain
 set flavour [expr {"R" in $flavours ? "R" : [lindex $flavours 0]}]
@@ -25,10 +221,18 @@ set chains [stitch_top_chains $block $scan_chain_count $scan_in_port $sync_first
 write_scan_chains $chains [file join $build_root $level scan_chains.txt]
 
 # Buffer high fanout nets, scan_en among them
+estimate_parasitics -placement
 set_max_fanout $scan_max_fanout [current_design]
 repair_design
 
 # Legalize
+detailed_placement
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup
+
+# Legalize again
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -44,5 +248,26 @@ report_design_area
 report_worst_slack -max >> $report
 report_tns >> $report
 report_design_area >> $report
+
+# Report the cell area in each region
+foreach region [$block getRegions] {
+  set area 0.0
+  set room 0.0
+  foreach box [$region getBoundaries] {
+    lassign [box_um $box] west south east north
+    set room [expr {$room + ($east - $west) * ($north - $south)}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+  }
+  puts [format "region %-16s %7.1f um2 of cells in %7.1f um2" [$region getName] $area $room]
+}
 
 save_stage $level placed

@@ -51,3 +51,7 @@ set sync_first_stage *first_stage*
 
 # Placement
 set place_density 0.60
+set broadcast_reach 30.0
+set hop_share 0.78
+set apb_south 150.0
+set output_reach 28.0
