@@ -444,6 +444,13 @@ Timing budgets
      - none
      - 3 mW a 128x64, 2 mW for the 64x64
 
+The two levels' drops add, so the 3% static drop is shared as 1.0% inside
+a tile and 2.0% in the top's grid. The top's drop analysis applies each
+tile's power, taken from the tile's own sign-off run on the workload, at
+that tile's instance, and the analysis fails if that figure is missing. The
+eight tiles hold most of the block's cells, so the top's figure means
+nothing without them.
+
 The tile's SDC starts from 0.65 of the period (619 ps) of outside delay on
 its inputs and outputs. Every tile port is registered just inside its pin,
 so the top's side of each path is one register-to-pin hop.
