@@ -235,6 +235,16 @@ def second_burst():
     return levels, model.Settings(9, TRIANGLE, noise)
 
 
+def relabel(burst, coarse_index, band_index):
+    # Move a burst's two levels to other level indices, so that the cases
+    # between them use every noise register set.
+    levels, settings = burst
+    indices = {levels[0].index: coarse_index, levels[1].index: band_index}
+    moved = [model.Level(indices[level.index], level.frames) for level in levels]
+    noise = {indices[index]: values for index, values in settings.noise.items()}
+    return moved, model.Settings(settings.frames, settings.window, noise)
+
+
 def case_bursts(name):
     if name == "workload":
         return [workload_burst(9)]
@@ -243,9 +253,9 @@ def case_bursts(name):
     if name == "frames5":
         return [workload_burst(5)]
     if name == "bursts":
-        return [workload_burst(9), second_burst()]
+        return [workload_burst(9), relabel(second_burst(), 7, 6)]
     if name == "directed":
-        return [directed_burst(3003)]
+        return [relabel(directed_burst(3003), 5, 4)]
     raise ValueError(f"unknown case {name}")
 
 
