@@ -112,7 +112,7 @@ model-tests:
 	$(PYTHON) -m unittest discover -s model -v
 
 # the project's test command
-check: model-tests function-top function-tile place-tile flow-check-tile equiv-placed-tile check-tile early-tile early-top
+check: model-tests function-top function-tile place-tile flow-check-tile equiv-placed-tile check-tile early-tile abstract-tile early-top
 	@echo "check: all passed"
 
 .PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check

@@ -34,3 +34,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the sixteen chains stitched through the tiles after placement"
+
+# scan, test, clock and reset ports in functional use: idle, held to a fifth of the pixel period
+[[timing.port]]
+name = ["scan_*", "test_mode", "clk_pix", "apb_clk", "rst_pix_n", "apb_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.19]
+output_ns = [0.0, 0.19]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# every port in scan shift, at half the scan period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
