@@ -3,6 +3,8 @@
 module coarse_line_control (
   input  wire        clk_pix,
   input  wire        rst_n,
+  input  wire        coarse_port_rst_n,
+  input  wire        scan_en,
   input  wire        ports_enabled,
   input  wire        reference_synced,
   input  wire        coarse_tvalid,
@@ -26,8 +28,14 @@ module coarse_line_control (
   output wire [63:0] coarse_wr_data
 );
 
-  // stream position
+  // port skid buffer, beat as {reference synced, tuser, tlast, tdata}
   logic        ready_q;
+  logic [1:0]  skid_valid_q;
+  logic        skid_write_q;
+  logic        skid_read_q;
+  wire  [67:0] skid_beat [0:1];
+
+  // stream position
   logic        dropping_q;
   logic        delivery_start_q;
   logic        four_rows_q;
@@ -53,14 +61,53 @@ module coarse_line_control (
   logic [2:0]  read_tile_q;
   logic [63:0] sample_q;
 
-  // decode the offered beat
-  wire accept = coarse_tvalid & coarse_tready;
+  // Load the free entry on every ready cycle and let its valid bit say whether a beat came,
+  // so that the port's data and flags go straight into registers.
+  wire take = coarse_tvalid & ready_q;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    wire entry_clk;
+    logic [67:0] entry_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk_pix),
+      .enable      (ready_q & (skid_write_q == 1'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {reference_synced, coarse_tuser, coarse_tlast, coarse_tdata};
+    end
+
+    assign skid_beat[entry] = entry_q;
+  end
+
+  // decode the head beat
+  wire [67:0] head = skid_beat[skid_read_q];
+  wire        head_valid = skid_valid_q[skid_read_q];
+  wire        head_synced = head[67];
+  wire [1:0]  head_user = head[66:65];
+  wire        head_last = head[64];
+  wire [63:0] head_data = head[63:0];
+
+  // Column xc of delivery d overwrites entries whose last reader is tile min(6, xc >> 1) of
+  // the previous tile row, so it may be written once that tile has collapsed.
+  function automatic logic entry_free(input logic [2:0] column_pair, input logic [15:0] delivery,
+                                      input logic [15:0] rows_collapsed, input logic [2:0] tiles_collapsed);
+    logic [2:0] reader;
+    reader = (column_pair == 3'd7) ? 3'd6 : column_pair;
+    entry_free = (rows_collapsed == delivery) | ((rows_collapsed == delivery - 16'd1) & (tiles_collapsed > reader));
+  endfunction
+
+  wire pop = head_valid & (dropping_q | entry_free(column_q[3:1], rows_done_q, rows_collapsed_q, tiles_collapsed_q));
+
   // A burst marker counts only once the reference stream has resynchronized, so that
   // both streams resume at the same burst after a pixel reset.
-  wire keep = accept & (~dropping_q | (coarse_tuser[1] & reference_synced));
+  wire keep = pop & (~dropping_q | (head_user[1] & head_synced));
   wire starts = delivery_start_q | dropping_q;
-  wire four_rows = starts ? coarse_tuser[0] : four_rows_q;
-  wire row_parity = starts ? (~coarse_tuser[0] & ~row_parity_q) : row_parity_q;
+  wire four_rows = starts ? head_user[0] : four_rows_q;
+  wire row_parity = starts ? (~head_user[0] & ~row_parity_q) : row_parity_q;
   wire [1:0] row_base = four_rows ? 2'd0 : {~row_parity, 1'b0};
   wire column_last_row = four_rows ? (row_index_q == 2'd3) : (row_index_q == 2'd1);
 
@@ -81,8 +128,8 @@ module coarse_line_control (
     cols_done_next = cols_done_q;
     if (keep) begin
       dropping_next = 1'b0;
-      delivery_start_next = coarse_tlast;
-      if (coarse_tlast) begin
+      delivery_start_next = head_last;
+      if (head_last) begin
         row_index_next = 2'd0;
         column_next = 4'd0;
         rows_done_next = rows_done_q + 16'd1;
@@ -99,20 +146,17 @@ module coarse_line_control (
     end
   end
 
-  // Column xc of delivery d overwrites entries whose last reader is tile min(6, xc >> 1) of
-  // the previous tile row, so it may be written once that tile has collapsed.
-  function automatic logic entry_free(input logic [2:0] column_pair, input logic [15:0] delivery,
-                                      input logic [15:0] rows_collapsed, input logic [2:0] tiles_collapsed);
-    logic [2:0] reader;
-    reader = (column_pair == 3'd7) ? 3'd6 : column_pair;
-    entry_free = (rows_collapsed == delivery) | ((rows_collapsed == delivery - 16'd1) & (tiles_collapsed > reader));
-  endfunction
-
-  wire ready_next = ports_enabled & (dropping_next | entry_free(column_next[3:1], rows_done_next, rows_collapsed_q, tiles_collapsed_q));
+  // Raise ready only if a free entry is left after a beat in the current cycle, so that
+  // ready depends on no port input.
+  wire [1:0] held = {1'b0, skid_valid_q[0]} + {1'b0, skid_valid_q[1]};
+  wire ready_next = ports_enabled & ((held + {1'b0, ready_q}) <= ({1'b0, pop} + 2'd1));
 
   always_ff @(posedge clk_pix) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      skid_valid_q <= 2'b00;
+      skid_write_q <= 1'b0;
+      skid_read_q <= 1'b0;
       dropping_q <= 1'b1;
       delivery_start_q <= 1'b1;
       four_rows_q <= 1'b0;
@@ -125,6 +169,20 @@ module coarse_line_control (
     end
     else begin
       ready_q <= ready_next;
+      for (int entry = 0; entry < 2; entry++) begin
+        if (take & (skid_write_q == 1'(entry))) begin
+          skid_valid_q[entry] <= 1'b1;
+        end
+        else if (pop & (skid_read_q == 1'(entry))) begin
+          skid_valid_q[entry] <= 1'b0;
+        end
+      end
+      if (take) begin
+        skid_write_q <= ~skid_write_q;
+      end
+      if (pop) begin
+        skid_read_q <= ~skid_read_q;
+      end
       dropping_q <= dropping_next;
       delivery_start_q <= delivery_start_next;
       row_index_q <= row_index_next;
@@ -142,10 +200,10 @@ module coarse_line_control (
   // capture the beat for the write
   always_ff @(posedge clk_pix) begin
     write_addr_q <= {row_base + row_index_q, column_q};
-    write_data_q <= coarse_tdata;
+    write_data_q <= head_data;
   end
 
-  assign coarse_tready = ready_q & rst_n;
+  assign coarse_tready = ready_q & coarse_port_rst_n;
   assign coarse_rows_done = rows_done_q;
   assign coarse_cols_done = cols_done_q;
   assign coarse_wr_en = write_q;
@@ -197,7 +255,10 @@ module coarse_line_control (
   no_coarse_read_write_collision: assert property (@(posedge clk_pix) disable iff (!rst_n)
     !(coarse_rd_en & coarse_wr_en & (coarse_rd_addr == coarse_wr_addr)));
 
+  no_skid_overflow: assert property (@(posedge clk_pix) disable iff (!rst_n)
+    !(take & skid_valid_q[skid_write_q]));
+
   delivery_ends_at_last_column: assert property (@(posedge clk_pix) disable iff (!rst_n)
-    !(keep & coarse_tlast & ~(column_last_row & (column_q == 4'd15))));
+    !(keep & head_last & ~(column_last_row & (column_q == 4'd15))));
 
 endmodule

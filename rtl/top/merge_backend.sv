@@ -3,6 +3,7 @@
 module merge_backend (
   input  wire         clk_pix,
   input  wire         rst_n,
+  input  wire         coarse_port_rst_n,
   input  wire         scan_en,
   input  wire [3:0]   set_frames,
   input  wire [95:0]  set_window,
@@ -52,9 +53,18 @@ module merge_backend (
   // The replayed quad leaves the broadcast register 2 + 5 + 2 cycles before its tile
   // outputs reach the input register here, stage 0.
   localparam int ALIGN_DELAY = 9;
-  localparam int LAST_STAGE = 9;
+
+  // stages that take a quad's tags
+  localparam int WEIGHT_STAGE = 2;
+  localparam int COARSE_READ_STAGE = 3;
+  localparam int BAND_STAGE = 5;
+  localparam int ACC_READ_STAGE = 6;
+  localparam int ACC_UPDATE_STAGE = 8;
+  localparam int LAST_STAGE = 10;
   localparam int META_DEPTH = ALIGN_DELAY + LAST_STAGE;
-  localparam int REF_DEPTH = ALIGN_DELAY + 4;
+
+  // The reference comes from the last column hop, one cycle after the other tags.
+  localparam int REF_DEPTH = ALIGN_DELAY + BAND_STAGE - 1;
 
   // quad tags
   localparam int VALID = 0;
@@ -146,36 +156,38 @@ module merge_backend (
     .set_frames    (set_frames),
     .tile_sum      (sum),
     .reference     (ref_q[REF_DEPTH]),
-    .coarsest      (tag[4][COARSEST]),
+    .coarsest      (tag[BAND_STAGE][COARSEST]),
     .coarse_sample (coarse_sample),
     .collapsed     (collapsed)
   );
 
   // buffer the coarse level
   coarse_line_control u_coarse (
-    .clk_pix          (clk_pix),
-    .rst_n            (rst_n),
-    .ports_enabled    (ports_enabled),
-    .reference_synced (reference_synced),
-    .coarse_tvalid    (coarse_tvalid),
-    .coarse_tready    (coarse_tready),
-    .coarse_tdata     (coarse_tdata),
-    .coarse_tlast     (coarse_tlast),
-    .coarse_tuser     (coarse_tuser),
-    .coarse_rows_done (coarse_rows_done),
-    .coarse_cols_done (coarse_cols_done),
-    .read_valid       (tag[2][VALID] & ~tag[2][COARSEST]),
-    .read_row         (tag[2][ROW +: 3]),
-    .read_col         (tag[2][COL +: 3]),
-    .read_tile        (tag[2][TILE +: 3]),
-    .read_parity      (tag[2][PARITY]),
-    .coarse_sample    (coarse_sample),
-    .coarse_rd_en     (coarse_rd_en),
-    .coarse_rd_addr   (coarse_rd_addr),
-    .coarse_rd_data   (coarse_rd_data),
-    .coarse_wr_en     (coarse_wr_en),
-    .coarse_wr_addr   (coarse_wr_addr),
-    .coarse_wr_data   (coarse_wr_data)
+    .clk_pix           (clk_pix),
+    .rst_n             (rst_n),
+    .coarse_port_rst_n (coarse_port_rst_n),
+    .scan_en           (scan_en),
+    .ports_enabled     (ports_enabled),
+    .reference_synced  (reference_synced),
+    .coarse_tvalid     (coarse_tvalid),
+    .coarse_tready     (coarse_tready),
+    .coarse_tdata      (coarse_tdata),
+    .coarse_tlast      (coarse_tlast),
+    .coarse_tuser      (coarse_tuser),
+    .coarse_rows_done  (coarse_rows_done),
+    .coarse_cols_done  (coarse_cols_done),
+    .read_valid        (tag[COARSE_READ_STAGE][VALID] & ~tag[COARSE_READ_STAGE][COARSEST]),
+    .read_row          (tag[COARSE_READ_STAGE][ROW +: 3]),
+    .read_col          (tag[COARSE_READ_STAGE][COL +: 3]),
+    .read_tile         (tag[COARSE_READ_STAGE][TILE +: 3]),
+    .read_parity       (tag[COARSE_READ_STAGE][PARITY]),
+    .coarse_sample     (coarse_sample),
+    .coarse_rd_en      (coarse_rd_en),
+    .coarse_rd_addr    (coarse_rd_addr),
+    .coarse_rd_data    (coarse_rd_data),
+    .coarse_wr_en      (coarse_wr_en),
+    .coarse_wr_addr    (coarse_wr_addr),
+    .coarse_wr_data    (coarse_wr_data)
   );
 
   // window weights
@@ -185,11 +197,11 @@ module merge_backend (
   window_weight u_window (
     .clk_pix             (clk_pix),
     .set_window          (set_window),
-    .row                 (tag[1][ROW +: 3]),
-    .col                 (tag[1][COL +: 3]),
-    .tile                (tag[1][TILE +: 3]),
-    .first_row           (tag[1][FIRST_ROW]),
-    .last_row            (tag[1][LAST_ROW]),
+    .row                 (tag[WEIGHT_STAGE][ROW +: 3]),
+    .col                 (tag[WEIGHT_STAGE][COL +: 3]),
+    .tile                (tag[WEIGHT_STAGE][TILE +: 3]),
+    .first_row           (tag[WEIGHT_STAGE][FIRST_ROW]),
+    .last_row            (tag[WEIGHT_STAGE][LAST_ROW]),
     .quad_weight         (quad_weight),
     .weight_contribution (weight_contribution)
   );
@@ -207,17 +219,17 @@ module merge_backend (
     .collapsed           (collapsed),
     .quad_weight         (quad_weight),
     .weight_contribution (weight_contribution),
-    .read_valid          (tag[5][VALID]),
-    .read_row            (tag[5][ROW +: 3]),
-    .read_col            (tag[5][COL +: 3]),
-    .read_tile           (tag[5][TILE +: 3]),
-    .read_parity         (tag[5][PARITY]),
-    .update_valid        (tag[7][VALID]),
-    .update_row          (tag[7][ROW +: 3]),
-    .update_col          (tag[7][COL +: 3]),
-    .update_tile         (tag[7][TILE +: 3]),
-    .update_parity       (tag[7][PARITY]),
-    .update_first_row    (tag[7][FIRST_ROW]),
+    .read_valid          (tag[ACC_READ_STAGE][VALID]),
+    .read_row            (tag[ACC_READ_STAGE][ROW +: 3]),
+    .read_col            (tag[ACC_READ_STAGE][COL +: 3]),
+    .read_tile           (tag[ACC_READ_STAGE][TILE +: 3]),
+    .read_parity         (tag[ACC_READ_STAGE][PARITY]),
+    .update_valid        (tag[ACC_UPDATE_STAGE][VALID]),
+    .update_row          (tag[ACC_UPDATE_STAGE][ROW +: 3]),
+    .update_col          (tag[ACC_UPDATE_STAGE][COL +: 3]),
+    .update_tile         (tag[ACC_UPDATE_STAGE][TILE +: 3]),
+    .update_parity       (tag[ACC_UPDATE_STAGE][PARITY]),
+    .update_first_row    (tag[ACC_UPDATE_STAGE][FIRST_ROW]),
     .bank_busy_next      (bank_busy_next),
     .drain_read          (drain_read),
     .drain_bank          (drain_bank),

@@ -26,8 +26,8 @@ module output_drain (
 
   localparam int QUEUE_DEPTH = 8;
   localparam int CAPACITY = 9;
-  localparam int RECIPROCAL_DONE = 8;
-  localparam int OUTPUT_STAGE = 10;
+  localparam int RECIPROCAL_DONE = 11;
+  localparam int OUTPUT_STAGE = 13;
 
   // completed tiles waiting for their drain
   logic [7:0] queue_q [0:QUEUE_DEPTH-1];

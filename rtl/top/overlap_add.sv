@@ -45,8 +45,7 @@ module overlap_add (
   logic [83:0] bank_data_q [0:1];
 
   // contribution
-  logic signed [22:0] product_high_q [0:3];
-  logic signed [21:0] product_low_q [0:3];
+  logic signed [19:0] product_q [0:3][0:3];
   logic signed [17:0] contribution_q [0:3];
 
   // Keep one copy of the select lines per channel and one for the weight sum.
@@ -102,18 +101,21 @@ module overlap_add (
   assign acc_rd_addr = rd_addr_q;
   assign bank_data = {bank_data_q[1], bank_data_q[0]};
 
-  // weight the collapsed sample
+  // weight the collapsed sample by 3-bit parts of the weight, the top one 4 bits wide
   always_ff @(posedge clk_pix) begin
     for (int channel = 0; channel < 4; channel++) begin
-      product_high_q[channel] <= $signed(collapsed[16 * channel +: 16]) * $signed({1'b0, quad_weight[13 * channel + 6 +: 7]});
-      product_low_q[channel] <= $signed(collapsed[16 * channel +: 16]) * $signed({1'b0, quad_weight[13 * channel +: 6]});
+      product_q[channel][3] <= $signed(collapsed[16 * channel +: 16]) * $signed({1'b0, quad_weight[13 * channel + 9 +: 4]});
+      for (int part = 0; part < 3; part++) begin
+        product_q[channel][part] <= 20'($signed(collapsed[16 * channel +: 16]) * $signed({1'b0, quad_weight[13 * channel + 3 * part +: 3]}));
+      end
     end
   end
 
   // The weighted sample needs 19 bits before the shift but fits 18 after it.
   always_ff @(posedge clk_pix) begin
     for (int channel = 0; channel < 4; channel++) begin
-      contribution_q[channel] <= 18'(((29'(product_high_q[channel]) <<< 6) + 29'(product_low_q[channel]) + 29'sd512) >>> 10);
+      contribution_q[channel] <= 18'(((29'(product_q[channel][3]) <<< 9) + (29'(product_q[channel][2]) <<< 6) +
+                                      (29'(product_q[channel][1]) <<< 3) + 29'(product_q[channel][0]) + 29'sd512) >>> 10);
     end
   end
 

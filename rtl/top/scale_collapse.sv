@@ -14,8 +14,7 @@ module scale_collapse (
   (* keep *) logic [16:0] recip_q [0:3];
   (* keep *) logic        coarsest_q [0:3];
 
-  logic signed [27:0] product_high_q [0:3];
-  logic signed [26:0] product_low_q [0:3];
+  logic signed [23:0] product_q [0:3][0:3];
   logic signed [19:0] scaled_q [0:3];
   logic signed [15:0] band_q [0:3];
   logic signed [15:0] collapsed_q [0:3];
@@ -44,18 +43,21 @@ module scale_collapse (
     end
   end
 
-  // multiply the sum by the upper and lower reciprocal bytes
+  // multiply the sum by each reciprocal nibble, the top one five bits wide
   always_ff @(posedge clk_pix) begin
     for (int channel = 0; channel < 4; channel++) begin
-      product_high_q[channel] <= $signed(tile_sum[19 * channel +: 19]) * $signed({1'b0, recip_q[channel][16:8]});
-      product_low_q[channel] <= $signed(tile_sum[19 * channel +: 19]) * $signed({1'b0, recip_q[channel][7:0]});
+      product_q[channel][3] <= $signed(tile_sum[19 * channel +: 19]) * $signed({1'b0, recip_q[channel][16:12]});
+      for (int nibble = 0; nibble < 3; nibble++) begin
+        product_q[channel][nibble] <= 24'($signed(tile_sum[19 * channel +: 19]) * $signed({1'b0, recip_q[channel][4 * nibble +: 4]}));
+      end
     end
   end
 
   // add the partial products and round
   always_ff @(posedge clk_pix) begin
     for (int channel = 0; channel < 4; channel++) begin
-      scaled_q[channel] <= 20'(((36'(product_high_q[channel]) <<< 8) + 36'(product_low_q[channel]) + 36'sd32768) >>> 16);
+      scaled_q[channel] <= 20'(((36'(product_q[channel][3]) <<< 12) + (36'(product_q[channel][2]) <<< 8) +
+                                (36'(product_q[channel][1]) <<< 4) + 36'(product_q[channel][0]) + 36'sd32768) >>> 16);
     end
   end
 

@@ -16,11 +16,11 @@ module tile_sum (
   // Keep one copy of the active mask per channel so that each bit drives 16 gates.
   (* keep *) logic [7:0] active_q [0:3];
 
+  logic signed [16:0] pair_sum_q [0:3][0:3];
   logic signed [17:0] half_sum_q [0:3][0:1];
   logic signed [18:0] sum_q [0:3];
 
   logic signed [15:0] masked [0:3][0:7];
-  logic signed [16:0] pair_sum [0:3][0:3];
 
   // register the returned tiles
   always_ff @(posedge clk_pix) begin
@@ -50,22 +50,28 @@ module tile_sum (
     end
   end
 
-  // mask and add in pairs, then fours
+  // mask and add in pairs
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       for (int tile = 0; tile < 8; tile++) begin
         masked[channel][tile] = active_q[channel][tile] ? data_q[64 * tile + 16 * channel +: 16] : 16'sd0;
-      end
-      for (int pair = 0; pair < 4; pair++) begin
-        pair_sum[channel][pair] = 17'(masked[channel][2 * pair]) + 17'(masked[channel][2 * pair + 1]);
       end
     end
   end
 
   always_ff @(posedge clk_pix) begin
     for (int channel = 0; channel < 4; channel++) begin
-      half_sum_q[channel][0] <= 18'(pair_sum[channel][0]) + 18'(pair_sum[channel][1]);
-      half_sum_q[channel][1] <= 18'(pair_sum[channel][2]) + 18'(pair_sum[channel][3]);
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_sum_q[channel][pair] <= 17'(masked[channel][2 * pair]) + 17'(masked[channel][2 * pair + 1]);
+      end
+    end
+  end
+
+  // add the pairs in fours
+  always_ff @(posedge clk_pix) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      half_sum_q[channel][0] <= 18'(pair_sum_q[channel][0]) + 18'(pair_sum_q[channel][1]);
+      half_sum_q[channel][1] <= 18'(pair_sum_q[channel][2]) + 18'(pair_sum_q[channel][3]);
     end
   end
 
