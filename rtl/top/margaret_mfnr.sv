@@ -109,8 +109,11 @@ module margaret_mfnr (
   // resets
   wire             rst_pix_sync_n;
   wire             rst_apb_sync_n;
+  wire             rst_feed_n;
   wire             rst_front_n;
+  wire [3:0]       rst_column_n;
   wire             rst_back_n;
+  wire             rst_coarse_port_n;
   wire             rst_settings_n;
   wire [TILES-1:0] tile_rst_n;
 
@@ -229,6 +232,17 @@ module margaret_mfnr (
     .rst_out_n (rst_pix_sync_n)
   );
 
+  // Give the coarse port its own synchronizer beside its pins, so that its
+  // ready falls at once in a reset without a path across the die.
+  wire rst_pix_east_sync_n;
+
+  reset_synchronizer u_rst_pix_sync_east (
+    .clk       (clk_pix),
+    .rst_in_n  (rst_pix_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_pix_east_sync_n)
+  );
+
   reset_synchronizer u_rst_apb_sync (
     .clk       (apb_clk),
     .rst_in_n  (apb_rst_n),
@@ -242,8 +256,11 @@ module margaret_mfnr (
   ) u_reset_pipe (
     .clk_pix        (clk_pix),
     .rst_sync_n     (rst_pix_sync_n),
-    .rst_front_n    (rst_front_n),
-    .rst_back_n     (rst_back_n),
+    .rst_feed_n        (rst_feed_n),
+    .rst_front_n       (rst_front_n),
+    .rst_column_n      (rst_column_n),
+    .rst_back_n        (rst_back_n),
+    .rst_coarse_port_n (rst_coarse_port_n),
     .rst_settings_n (rst_settings_n),
     .tile_rst_n     (tile_rst_n)
   );
@@ -253,7 +270,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_ref (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[0]),
     .s_tvalid   (ref_tvalid),
@@ -271,7 +288,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_alt0 (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[1]),
     .s_tvalid   (alt0_tvalid),
@@ -289,7 +306,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_alt1 (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[2]),
     .s_tvalid   (alt1_tvalid),
@@ -307,7 +324,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_alt2 (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[3]),
     .s_tvalid   (alt2_tvalid),
@@ -325,7 +342,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_alt3 (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[4]),
     .s_tvalid   (alt3_tvalid),
@@ -343,7 +360,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_alt4 (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[5]),
     .s_tvalid   (alt4_tvalid),
@@ -361,7 +378,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_alt5 (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[6]),
     .s_tvalid   (alt5_tvalid),
@@ -379,7 +396,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_alt6 (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[7]),
     .s_tvalid   (alt6_tvalid),
@@ -397,7 +414,7 @@ module margaret_mfnr (
 
   stream_feeder u_feed_alt7 (
     .clk_pix    (clk_pix),
-    .rst_n      (rst_front_n),
+    .rst_n      (rst_feed_n),
     .port_rst_n (rst_pix_sync_n),
     .enable     (stream_enable[8]),
     .s_tvalid   (alt7_tvalid),
@@ -421,8 +438,8 @@ module margaret_mfnr (
   tile_scheduler u_scheduler (
     .clk_pix          (clk_pix),
     .rst_n            (rst_front_n),
-    .settings_held    (settings_held),
-    .update_pending   (update_pending),
+    .settings_held_east  (settings_held),
+    .update_pending_east (update_pending),
     .active_frames    (active_frames),
     .apply_allowed    (apply_allowed),
     .stream_enable    (stream_enable),
@@ -430,8 +447,8 @@ module margaret_mfnr (
     .ref_head_last    (head_last[0]),
     .ref_head_user    (head_user[0]),
     .pop              (pop),
-    .coarse_rows_done (coarse_rows_done),
-    .coarse_cols_done (coarse_cols_done),
+    .coarse_rows_done_east (coarse_rows_done),
+    .coarse_cols_done_east (coarse_cols_done),
     .tile_drained     (tile_drained),
     .live_fire        (live_fire),
     .live_fire_last   (live_fire_last),
@@ -593,7 +610,7 @@ module margaret_mfnr (
   // hop to each tile column
   column_hop u_column_hop0 (
     .clk_pix             (clk_pix),
-    .rst_n               (rst_front_n),
+    .rst_n               (rst_column_n[0]),
     .in_live_valid       (source_live_valid),
     .in_live_last        (source_live_last),
     .in_live_ref         (source_live_ref),
@@ -624,7 +641,7 @@ module margaret_mfnr (
 
   column_hop u_column_hop1 (
     .clk_pix             (clk_pix),
-    .rst_n               (rst_front_n),
+    .rst_n               (rst_column_n[1]),
     .in_live_valid       (source_live_valid),
     .in_live_last        (source_live_last),
     .in_live_ref         (source_live_ref),
@@ -655,7 +672,7 @@ module margaret_mfnr (
 
   column_hop u_column_hop2 (
     .clk_pix             (clk_pix),
-    .rst_n               (rst_front_n),
+    .rst_n               (rst_column_n[2]),
     .in_live_valid       (source_live_valid),
     .in_live_last        (source_live_last),
     .in_live_ref         (source_live_ref),
@@ -686,7 +703,7 @@ module margaret_mfnr (
 
   column_hop u_column_hop3 (
     .clk_pix             (clk_pix),
-    .rst_n               (rst_front_n),
+    .rst_n               (rst_column_n[3]),
     .in_live_valid       (source_live_valid),
     .in_live_last        (source_live_last),
     .in_live_ref         (source_live_ref),
@@ -887,7 +904,7 @@ module margaret_mfnr (
   // return the tile results
   return_hop u_return_hop0 (
     .clk_pix        (clk_pix),
-    .rst_n          (rst_front_n),
+    .rst_n          (rst_column_n[0]),
     .in_merge_valid (tile_merge_valid[0]),
     .in_merge_data  (tile_merge_data[0]),
     .merge_valid    (return_merge_valid[0]),
@@ -896,7 +913,7 @@ module margaret_mfnr (
 
   return_hop u_return_hop1 (
     .clk_pix        (clk_pix),
-    .rst_n          (rst_front_n),
+    .rst_n          (rst_column_n[1]),
     .in_merge_valid (tile_merge_valid[1]),
     .in_merge_data  (tile_merge_data[1]),
     .merge_valid    (return_merge_valid[1]),
@@ -905,7 +922,7 @@ module margaret_mfnr (
 
   return_hop u_return_hop2 (
     .clk_pix        (clk_pix),
-    .rst_n          (rst_front_n),
+    .rst_n          (rst_column_n[2]),
     .in_merge_valid (tile_merge_valid[2]),
     .in_merge_data  (tile_merge_data[2]),
     .merge_valid    (return_merge_valid[2]),
@@ -914,7 +931,7 @@ module margaret_mfnr (
 
   return_hop u_return_hop3 (
     .clk_pix        (clk_pix),
-    .rst_n          (rst_front_n),
+    .rst_n          (rst_column_n[3]),
     .in_merge_valid (tile_merge_valid[3]),
     .in_merge_data  (tile_merge_data[3]),
     .merge_valid    (return_merge_valid[3]),
@@ -923,7 +940,7 @@ module margaret_mfnr (
 
   return_hop u_return_hop4 (
     .clk_pix        (clk_pix),
-    .rst_n          (rst_front_n),
+    .rst_n          (rst_column_n[0]),
     .in_merge_valid (tile_merge_valid[4]),
     .in_merge_data  (tile_merge_data[4]),
     .merge_valid    (return_merge_valid[4]),
@@ -932,7 +949,7 @@ module margaret_mfnr (
 
   return_hop u_return_hop5 (
     .clk_pix        (clk_pix),
-    .rst_n          (rst_front_n),
+    .rst_n          (rst_column_n[1]),
     .in_merge_valid (tile_merge_valid[5]),
     .in_merge_data  (tile_merge_data[5]),
     .merge_valid    (return_merge_valid[5]),
@@ -941,7 +958,7 @@ module margaret_mfnr (
 
   return_hop u_return_hop6 (
     .clk_pix        (clk_pix),
-    .rst_n          (rst_front_n),
+    .rst_n          (rst_column_n[2]),
     .in_merge_valid (tile_merge_valid[6]),
     .in_merge_data  (tile_merge_data[6]),
     .merge_valid    (return_merge_valid[6]),
@@ -950,7 +967,7 @@ module margaret_mfnr (
 
   return_hop u_return_hop7 (
     .clk_pix        (clk_pix),
-    .rst_n          (rst_front_n),
+    .rst_n          (rst_column_n[3]),
     .in_merge_valid (tile_merge_valid[7]),
     .in_merge_data  (tile_merge_data[7]),
     .merge_valid    (return_merge_valid[7]),
@@ -961,13 +978,14 @@ module margaret_mfnr (
   merge_backend u_backend (
     .clk_pix          (clk_pix),
     .rst_n            (rst_back_n),
+    .coarse_port_rst_n (rst_coarse_port_n),
     .scan_en          (scan_en),
     .set_frames       (active_frames),
     .set_window       (active_window),
     .ports_enabled    (settings_held),
     .reference_synced (stream_synced[0]),
     .rp_valid         (rp_valid),
-    .rp_ref           (source_replay_ref),
+    .rp_ref           (column_replay_ref[3]),
     .rp_row           (rp_row),
     .rp_col           (rp_col),
     .rp_tile          (rp_tile),
@@ -1007,9 +1025,7 @@ module margaret_mfnr (
     .coarse_wr_data   (coarse_wr_data)
   );
 
-  // The backend already gates coarse_tready with its pipelined reset. Gate
-  // it again with the synchronized reset, which asserts without a clock.
-  assign coarse_tready = backend_coarse_tready && rst_pix_sync_n;
+  assign coarse_tready = backend_coarse_tready && rst_pix_east_sync_n;
 
   // accumulator banks, bank 0 on acc0 and acc1, bank 1 on acc2 and acc3
   sram_1r1w_128x64 u_ola_acc0 (
@@ -1156,6 +1172,7 @@ module margaret_mfnr (
   wire [7:0] alt_tready = {alt7_tready, alt6_tready, alt5_tready, alt4_tready, alt3_tready, alt2_tready, alt1_tready, alt0_tready};
 
   replay_read_write_apart: assert property (@(posedge clk_pix) disable iff (!rst_front_n) !(replay_rd_en && (|replay_wr_en) && replay_rd_addr == replay_wr_addr));
-  ready_low_in_reset: assert property (@(posedge clk_pix) rst_pix_sync_n || !(ref_tready || (|alt_tready) || coarse_tready));
+  ready_low_in_reset: assert property (@(posedge clk_pix) rst_pix_sync_n || !(ref_tready || (|alt_tready)));
+  coarse_ready_low_in_reset: assert property (@(posedge clk_pix) rst_pix_east_sync_n || !coarse_tready);
 
 endmodule

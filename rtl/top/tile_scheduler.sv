@@ -5,8 +5,8 @@ module tile_scheduler (
   input  wire        rst_n,
 
   // settings
-  input  wire        settings_held,
-  input  wire        update_pending,
+  input  wire        settings_held_east,
+  input  wire        update_pending_east,
   input  wire [3:0]  active_frames,
   output logic       apply_allowed,
   output wire  [8:0] stream_enable,
@@ -18,8 +18,8 @@ module tile_scheduler (
   output wire  [8:0] pop,
 
   // backend progress
-  input  wire [15:0] coarse_rows_done,
-  input  wire  [4:0] coarse_cols_done,
+  input  wire [15:0] coarse_rows_done_east,
+  input  wire  [4:0] coarse_cols_done_east,
   input  wire        tile_drained,
 
   // live pass
@@ -105,6 +105,28 @@ module tile_scheduler (
   logic [5:0] read_quad;
   logic       read_parity;
   tile_info_t read_info;
+
+  // Register what comes from the east band before any logic uses it, so that
+  // no path crosses the die and meets logic in one cycle. Each copy lags by a
+  // cycle, which can only hold an admission back.
+  logic        settings_held;
+  logic        update_pending;
+  logic [15:0] coarse_rows_done;
+  logic [4:0]  coarse_cols_done;
+
+  always_ff @(posedge clk_pix) begin
+    if (!rst_n) begin
+      settings_held    <= 1'b0;
+      update_pending   <= 1'b0;
+      coarse_rows_done <= '0;
+      coarse_cols_done <= '0;
+    end else begin
+      settings_held    <= settings_held_east;
+      update_pending   <= update_pending_east;
+      coarse_rows_done <= coarse_rows_done_east;
+      coarse_cols_done <= coarse_cols_done_east;
+    end
+  end
 
   // decode active streams
   assign stream_active[0] = 1'b1;
