@@ -34,7 +34,7 @@ module apb_registers (
   // staging registers
   logic [3:0]  staging_frames;
   logic [11:0] staging_window [8];
-  logic [15:0] staging_noise [8][4][3];
+  wire  [15:0] staging_noise [8][4][3];
 
   // committed set
   logic [3:0]    committed_frames_q;
@@ -163,13 +163,6 @@ module apb_registers (
       staging_window[5] <= 12'd2832;
       staging_window[6] <= 12'd1264;
       staging_window[7] <= 12'd156;
-      for (int level = 0; level < 8; level++) begin
-        for (int channel = 0; channel < 4; channel++) begin
-          for (int field = 0; field < 3; field++) begin
-            staging_noise[level][channel][field] <= '0;
-          end
-        end
-      end
     end else if (write_enable) begin
       if (frames_hit && apb_pstrb[0]) begin
         staging_frames <= apb_pwdata[3:0];
@@ -180,11 +173,33 @@ module apb_registers (
       if (window_hit && apb_pstrb[1]) begin
         staging_window[window_index][11:8] <= apb_pwdata[11:8];
       end
-      if (noise_hit && apb_pstrb[0]) begin
-        staging_noise[noise_level][noise_channel][field_index][7:0] <= apb_pwdata[7:0];
-      end
-      if (noise_hit && apb_pstrb[1]) begin
-        staging_noise[noise_level][noise_channel][field_index][15:8] <= apb_pwdata[15:8];
+    end
+  end
+
+  // Give every byte of the noise registers its own clock gate in place of a
+  // load mux per bit. The gates open in reset so that the bytes clear.
+  for (genvar level = 0; level < 8; level++) begin : g_noise_level
+    for (genvar channel = 0; channel < 4; channel++) begin : g_noise_channel
+      for (genvar field = 0; field < 3; field++) begin : g_noise_field
+        wire word_hit = noise_hit && noise_level == 3'(level) && noise_channel == 2'(channel) && field_index == 2'(field);
+
+        for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+          wire        lane_clk;
+          logic [7:0] lane_q;
+
+          clock_gate u_lane_gate (
+            .clk         (apb_clk),
+            .enable      (!rst_n || (write_enable && word_hit && apb_pstrb[lane])),
+            .test_enable (scan_en),
+            .gated_clk   (lane_clk)
+          );
+
+          always_ff @(posedge lane_clk) begin
+            lane_q <= rst_n ? apb_pwdata[8 * lane +: 8] : 8'd0;
+          end
+
+          assign staging_noise[level][channel][field][8 * lane +: 8] = lane_q;
+        end
       end
     end
   end
