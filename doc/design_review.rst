@@ -171,3 +171,15 @@ testbench runs (``+test=NAME``) listed in the README.
        document states, including the wider last tile and the taller last
        row.
      - every bit-exact run, and ``workload`` (``quads_per_kcycle``)
+   * - R3-1
+     - With every ``tready`` gated by the asynchronously asserted synchronized
+       reset, the path from ``rst_pix_n`` to the stream ports crossed the die
+       (-177 ps at placement for the west ports and -95 ps for the coarse
+       port with the pin moved), and a source sampled a ready that could
+       fall between its clock edges.
+     - serious
+     - Each ``tready`` is gated by a register of the synchronized reset
+       beside its port, so it falls at the first edge of a reset, before the
+       logic behind the port enters reset, and changes only at edges.
+     - ``pixel_reset``, ``both_resets`` (no ready after the first edge of a
+       reset); placed timing (r03)

@@ -8,8 +8,10 @@ registers. Number formats and arithmetic are in the specification
 Ports
 -----
 
-Every port is registered just inside its pin, except that each ``tready``
-and ``apb_pready`` is also gated by its domain's synchronized reset.
+Every port is registered just inside its pin. Each ``tready`` is also
+gated by a register of the synchronized pixel reset, so it falls at the
+first ``clk_pix`` edge after ``rst_pix_n`` is asserted. ``apb_pready`` is
+gated by the APB domain's synchronized reset.
 
 .. list-table::
    :header-rows: 1

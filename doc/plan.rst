@@ -360,10 +360,15 @@ only while the synchronized request is held.
      - follows ``rst_pix_n``
 
 Both external resets assert asynchronously and are released through a
-two-stage synchronizer. Every other register takes its reset synchronously
-from the synchronized reset. Each ``tready`` and ``apb_pready`` is gated by
-the synchronized reset, so no port accepts a transfer while the logic
-behind it is in reset. An APB access never waits on ``clk_pix``.
+two-stage synchronizer. Every other register takes its reset synchronously,
+from a copy of the synchronized reset in a three-stage pipeline that gives
+each unit its own register. Each ``tready`` is gated by a register of the
+synchronized reset beside its port, so it falls at the first ``clk_pix``
+edge after ``rst_pix_n`` is asserted, before the logic behind the port
+enters reset, and it rises only after that logic has left reset. A stream
+source therefore never sees a ready that changes between clock edges.
+``apb_pready`` is gated by the APB domain's synchronized reset. An APB
+access never waits on ``clk_pix``.
 
 After ``rst_pix_n`` alone the pixel side holds no settings. If the
 committed-valid flag is clear (after ``apb_rst_n`` or power-up), no set is

@@ -306,6 +306,12 @@ module margaret_mfnr_tb;
 
   wire [71:0] merged_word = {1'b0, merged_tuser, 3'b000, merged_tlast, merged_tdata};
 
+  // The readies are registers, so they fall at the first edge that sees the reset.
+  logic rst_pix_n_seen = 1'b1;
+
+  always @(posedge clk_pix)
+    rst_pix_n_seen <= rst_pix_n;
+
   function automatic string describe(logic [71:0] word);
     return $sformatf("tuser %0d tlast %0d tdata %016h", word[70:68], word[64], word[63:0]);
   endfunction
@@ -354,9 +360,9 @@ module margaret_mfnr_tb;
       coarse_in++;
 
     if (judging) begin
-      // no port takes a beat while its reset is asserted
-      if (!rst_pix_n && any_tready)
-        report_error("tready high while rst_pix_n is asserted");
+      // no port takes a beat once its reset has been seen at a clock edge
+      if (!rst_pix_n && !rst_pix_n_seen && any_tready)
+        report_error("tready high after an edge with rst_pix_n asserted");
 
       // unused alternates are never read
       if (check_unused_alternates)

@@ -203,7 +203,15 @@ module coarse_line_control (
     write_data_q <= head_data;
   end
 
-  assign coarse_tready = ready_q & coarse_port_rst_n;
+  // Gate the ready with a register of the synchronized reset beside the port,
+  // so that it falls at the first edge of a reset and changes only at edges.
+  logic port_reset_q;
+
+  always_ff @(posedge clk_pix) begin
+    port_reset_q <= coarse_port_rst_n;
+  end
+
+  assign coarse_tready = ready_q & port_reset_q;
   assign coarse_rows_done = rows_done_q;
   assign coarse_cols_done = cols_done_q;
   assign coarse_wr_en = write_q;

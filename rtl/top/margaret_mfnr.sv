@@ -113,7 +113,6 @@ module margaret_mfnr (
   wire             rst_front_n;
   wire [3:0]       rst_column_n;
   wire             rst_back_n;
-  wire             rst_coarse_port_n;
   wire             rst_settings_n;
   wire [TILES-1:0] tile_rst_n;
 
@@ -232,17 +231,6 @@ module margaret_mfnr (
     .rst_out_n (rst_pix_sync_n)
   );
 
-  // Give the coarse port its own synchronizer beside its pins, so that its
-  // ready falls at once in a reset without a path across the die.
-  wire rst_pix_east_sync_n;
-
-  reset_synchronizer u_rst_pix_sync_east (
-    .clk       (clk_pix),
-    .rst_in_n  (rst_pix_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_pix_east_sync_n)
-  );
-
   reset_synchronizer u_rst_apb_sync (
     .clk       (apb_clk),
     .rst_in_n  (apb_rst_n),
@@ -260,7 +248,6 @@ module margaret_mfnr (
     .rst_front_n       (rst_front_n),
     .rst_column_n      (rst_column_n),
     .rst_back_n        (rst_back_n),
-    .rst_coarse_port_n (rst_coarse_port_n),
     .rst_settings_n (rst_settings_n),
     .tile_rst_n     (tile_rst_n)
   );
@@ -978,7 +965,7 @@ module margaret_mfnr (
   merge_backend u_backend (
     .clk_pix          (clk_pix),
     .rst_n            (rst_back_n),
-    .coarse_port_rst_n (rst_coarse_port_n),
+    .coarse_port_rst_n (rst_pix_sync_n),
     .scan_en          (scan_en),
     .set_frames       (active_frames),
     .set_window       (active_window),
@@ -1025,7 +1012,7 @@ module margaret_mfnr (
     .coarse_wr_data   (coarse_wr_data)
   );
 
-  assign coarse_tready = backend_coarse_tready && rst_pix_east_sync_n;
+  assign coarse_tready = backend_coarse_tready;
 
   // accumulator banks, bank 0 on acc0 and acc1, bank 1 on acc2 and acc3
   sram_1r1w_128x64 u_ola_acc0 (
@@ -1172,7 +1159,13 @@ module margaret_mfnr (
   wire [7:0] alt_tready = {alt7_tready, alt6_tready, alt5_tready, alt4_tready, alt3_tready, alt2_tready, alt1_tready, alt0_tready};
 
   replay_read_write_apart: assert property (@(posedge clk_pix) disable iff (!rst_front_n) !(replay_rd_en && (|replay_wr_en) && replay_rd_addr == replay_wr_addr));
-  ready_low_in_reset: assert property (@(posedge clk_pix) rst_pix_sync_n || !(ref_tready || (|alt_tready)));
-  coarse_ready_low_in_reset: assert property (@(posedge clk_pix) rst_pix_east_sync_n || !coarse_tready);
+  // Every ready is low from the first edge after the synchronized reset falls.
+  logic rst_pix_sync_seen_n;
+
+  always_ff @(posedge clk_pix) begin
+    rst_pix_sync_seen_n <= rst_pix_sync_n;
+  end
+
+  ready_low_in_reset: assert property (@(posedge clk_pix) (rst_pix_sync_n || rst_pix_sync_seen_n) || !(ref_tready || (|alt_tready) || coarse_tready));
 
 endmodule

@@ -9,12 +9,11 @@ module reset_pipeline #(
   output wire              rst_front_n,
   output wire  [3:0]       rst_column_n,
   output wire              rst_back_n,
-  output wire              rst_coarse_port_n,
   output wire              rst_settings_n,
   output wire  [TILES-1:0] tile_rst_n
 );
 
-  localparam int USERS = TILES + 9;
+  localparam int USERS = TILES + 8;
 
   logic             stage1;
   (* keep *) logic [USERS-1:0] stage2;
@@ -34,8 +33,7 @@ module reset_pipeline #(
   assign rst_front_n       = stage3[1];
   assign rst_column_n      = stage3[5:2];
   assign rst_back_n        = stage3[6];
-  assign rst_coarse_port_n = stage3[7];
-  assign rst_settings_n    = stage3[8];
-  assign tile_rst_n        = stage3[USERS-1:9];
+  assign rst_settings_n    = stage3[7];
+  assign tile_rst_n        = stage3[USERS-1:8];
 
 endmodule

@@ -33,8 +33,15 @@ module stream_feeder (
 
   assign synced_out = synced;
 
-  // gate ready with the synchronized reset
-  assign s_tready = ready_q && port_rst_n;
+  // Gate the ready with a register of the synchronized reset beside the port,
+  // so that it falls at the first edge of a reset and changes only at edges.
+  logic port_reset_q;
+
+  always_ff @(posedge clk_pix) begin
+    port_reset_q <= port_rst_n;
+  end
+
+  assign s_tready = ready_q && port_reset_q;
   assign push     = s_tvalid && s_tready;
 
   // After a reset, drop beats until the first quad of a burst.
