@@ -53,8 +53,9 @@ module output_drain (
   (* keep *) logic bank_select_q [0:3];
 
   logic [71:0] sum_q [3:RECIPROCAL_DONE];
-  logic signed [28:0] product_high_q [0:3];
-  logic signed [29:0] product_low_q [0:3];
+  logic signed [26:0] product_high_q [0:3];
+  logic signed [26:0] product_middle_q [0:3];
+  logic signed [25:0] product_low_q [0:3];
   logic signed [15:0] sample_q [0:3];
 
   // queue the completed tiles
@@ -190,18 +191,19 @@ module output_drain (
     end
   end
 
-  // normalize each channel
+  // normalize each channel, by three eight-bit pieces of the reciprocal
   always_ff @(posedge clk_pix) begin
     for (int channel = 0; channel < 4; channel++) begin
-      product_high_q[channel] <= $signed(sum_q[RECIPROCAL_DONE][18 * channel +: 18]) * $signed({1'b0, reciprocal[23 * channel + 12 +: 11]});
-      product_low_q[channel] <= $signed(sum_q[RECIPROCAL_DONE][18 * channel +: 18]) * $signed({1'b0, reciprocal[23 * channel +: 12]});
+      product_high_q[channel] <= $signed(sum_q[RECIPROCAL_DONE][18 * channel +: 18]) * $signed({1'b0, reciprocal[23 * channel + 15 +: 8]});
+      product_middle_q[channel] <= $signed(sum_q[RECIPROCAL_DONE][18 * channel +: 18]) * $signed({1'b0, reciprocal[23 * channel + 7 +: 8]});
+      product_low_q[channel] <= $signed(sum_q[RECIPROCAL_DONE][18 * channel +: 18]) * $signed({1'b0, reciprocal[23 * channel +: 7]});
     end
   end
 
   always_ff @(posedge clk_pix) begin
     for (int channel = 0; channel < 4; channel++) begin
       logic signed [41:0] scaled;
-      scaled = ((42'(product_high_q[channel]) <<< 12) + 42'(product_low_q[channel]) + 42'sd4096) >>> 13;
+      scaled = ((42'(product_high_q[channel]) <<< 15) + (42'(product_middle_q[channel]) <<< 7) + 42'(product_low_q[channel]) + 42'sd4096) >>> 13;
       if (scaled > 42'sd32767) begin
         sample_q[channel] <= 16'sh7FFF;
       end
