@@ -22,5 +22,10 @@ foreach layer {M1 M2 M4 V1 V2 V3 V4} {
   lappend options -display_option [list Layers/$layer false]
 }
 
+# hide the supply nets, whose straps cover everything at the top
+foreach net {Power Ground} {
+  lappend options -display_option [list Nets/$net false]
+}
+
 save_image -width $width {*}$options $png_file
 puts "wrote $png_file"

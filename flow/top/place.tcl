@@ -152,7 +152,7 @@ proc neighbour_group {inst} {
 set east_west [expr {$array_east + $channel_width / 2}]
 fence_cells settings [list [list $east_west $apb_south $core_east $core_north]] [concat \
   [fanin_cone u_broadcast_source.* {u_broadcast_source.noise_source* u_broadcast_source.level_select_clone*}] \
-  [cells_matching [list u_apb.* u_settings.* u_sync_* u_rst_apb_sync.* [reset_copy 2]] u_settings.active_frames_q*]]
+  [cells_matching [list u_apb.* u_settings.* u_sync_* u_rst_apb_sync.* [reset_copy 7]] u_settings.active_frames_q*]]
 
 # Put the output stage at the east edge beside the merged pins, and the rest
 # of the back end between the spine and the settings
@@ -163,10 +163,10 @@ fence_units output [list [list $sram_east $output_south $core_east $output_north
 fence_units backend [list \
   [list $east_west $core_south $sram_east $apb_south] \
   [list $sram_east $core_south $core_east $output_south] \
-  [list $sram_east $output_north $core_east $apb_south]] [list u_backend.* u_coarse_line.* u_ola_acc* [reset_copy 1]]
+  [list $sram_east $output_north $core_east $apb_south]] [list u_backend.* u_coarse_line.* u_ola_acc* [reset_copy 6]]
 
 # Put the feeders along the west edge
-fence_units feeders [list [list $core_west $core_south $replay_west $core_north]] {u_feed_*}
+fence_units feeders [list [list $core_west $core_south $replay_west $core_north]] [list u_feed_* [reset_copy 0]]
 
 # Put the scheduler, the broadcast source and the pixel reset at the spine's
 # west end. The frame count is loaded there too, because it enables about a
@@ -175,7 +175,7 @@ set west_end [expr {[lindex $tile_boxes 0 0] - $row_halo_x}]
 fence_units broadcast [list [list $replay_east [expr {$spine_middle - $broadcast_reach}] \
   $west_end [expr {$spine_middle + $broadcast_reach}]]] \
   [list u_scheduler.* u_broadcast_source.* u_settings.active_frames_q* u_rst_pix_sync.* \
-    u_reset_pipe.stage1* [reset_copy 0]]
+    [reset_copy 1]]
 
 # Put each column's hop registers in the spine under its live and replay
 # pins, and the return hops of both its tiles under their merge pins
@@ -184,8 +184,13 @@ for {set column 0} {$column < 4} {incr column} {
   set hop_west [expr {$tile_west - $channel_width / 2}]
   set hop_east [expr {$tile_west + $hop_share * ([lindex $tile_boxes $column 2] - $tile_west)}]
   set return_east [expr {min([lindex $tile_boxes $column 2] + $channel_width / 2, $array_east + $channel_width / 2)}]
-  fence_units column$column [list [list $hop_west $spine_south $hop_east $spine_north]] \
-    [list u_column_hop$column.* [reset_copy [expr {$column + 3}]] [reset_copy [expr {$column + 7}]]]
+  set column_cells [list u_column_hop$column.* [reset_copy [expr {$column + 2}]] [reset_copy [expr {$column + 8}]] [reset_copy [expr {$column + 12}]]]
+  # Put the reset pipeline's first stage in the middle of the spine, because
+  # it feeds the second stage of every unit across the whole die.
+  if {$column == 2} {
+    lappend column_cells u_reset_pipe.stage1*
+  }
+  fence_units column$column [list [list $hop_west $spine_south $hop_east $spine_north]] $column_cells
   fence_units return$column [list [list $hop_east $spine_south $return_east $spine_north]] \
     [list u_return_hop$column.* u_return_hop[expr {$column + 4}].*]
 }
@@ -223,7 +228,9 @@ write_scan_chains $chains [file join $build_root $level scan_chains.txt]
 # Buffer high fanout nets, scan_en among them
 estimate_parasitics -placement
 set_max_fanout $scan_max_fanout [current_design]
-repair_design
+# Repeat long wires every 60 um. The broadcasts cross up to 300 um of the
+# tile array, and longer segments cost about 200 ps each at the slow corner.
+repair_design -max_wire_length 60
 
 # Legalize
 detailed_placement
