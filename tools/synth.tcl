@@ -73,6 +73,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # Time ports from the registers' clock edge. The port budgets count from the mean clock arrival, not from the clock port.
 set_clock_latency 0 [all_clocks]
 
+# leave room for the layout
+# Synthesize with a late derate 5% over the layout's, so that what placement loses on wires is covered.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 # keep every clock gate of the RTL
 # Hold the gates with dont_touch, because one whose enable turns out constant would else be removed.
 set clock_gates [get_cells -hierarchical *u_icg]
