@@ -30,19 +30,33 @@ and the clock uncertainty, ideal clocks and placement parasitics.
      - 58%
      - -35.0
      - -2,188
+   * - synthesis with a late derate of 1.10 (commit 81b232f)
+     - 23,173
+     - 64.800 x 90.720
+     - 58%
+     - -18.0
+     - -189
 
-Both runs are within the placement target of -48 ps (5% of the period).
-The worst path is the divider's remainder recurrence
-(``total_stage3_q`` to ``remainder_q``, 881 ps). The stage report lists the
-merge and weight stages::
+All three runs are within the placement target of -48 ps (5% of the
+period). The worst path is the divider's remainder recurrence. The
+synthesis tool fills each stage up to the period by its own estimate of the
+layout, and placement then lost 30 to 80 ps on wires, so twelve stages were
+over the 810 ps ceiling::
 
   weight  ...u_divider remainder_q  total_stage3_q -> remainder_q   880.7  -35.0  long
   merge   u_merge stage3            digits_stage2_q -> sum_stage3_q  829.4   11.9  long
   14 stages: 2 within 524 to 810 ps, 0 short, 12 long
 
-No stage is under the 524 ps floor. Twelve stages are over the 810 ps
-ceiling before timing repair, which this stage does not run. They must come
-under it with repair and after the clock tree.
+A late derate 5% over the layout's, in synthesis alone, leaves that room
+and costs 2.4% of the cells::
+
+  weight  ...u_divider remainder_q  remainder_q -> remainder_q      857.3  -18.0  long
+  merge   u_merge stage3            negated_stage2_q -> sum_stage3_q 813.8   36.8  long
+  14 stages: 7 within 524 to 810 ps, 0 short, 7 long
+
+No stage is under the 524 ps floor. Seven are still over the 810 ps
+ceiling before timing repair, which this stage does not run, and before the
+clock tree. The SLVT share is 17.1%.
 
 The sanity check of the placed tile found the two inverters that each odd
 chain ends on without supply connections (16 pins). The stitch now

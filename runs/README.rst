@@ -1,0 +1,95 @@
+Runs
+====
+
+Each record below covers a run that decided something. Timing is at SS
+(0.63 V, 100 C) with 5% derate and the clock uncertainty, with ideal clocks
+and placement parasitics up to the clock tree, so every figure here is an
+estimate until routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01 first synthesis
+     - both
+     - synthesis
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - tile 3,055, top 10,975
+   * - r02 tile, two units
+     - tile
+     - placement
+     - -38.3
+     - -929
+     - not run
+     - not routed
+     - not routed
+     - 2,251 (cells)
+   * - r02 tile, four units
+     - tile
+     - placement
+     - -35.0
+     - -2,188
+     - not run
+     - not routed
+     - not routed
+     - 3,378 (placed)
+   * - r02 tile, synthesis derate
+     - tile
+     - placement
+     - -18.0
+     - -189
+     - not run
+     - not routed
+     - not routed
+     - 3,414 (placed)
+   * - r03 top, first
+     - top
+     - placement
+     - -1,302
+     - -780,000
+     - not run
+     - not routed
+     - not routed
+     - 64,591 (placed, with macros)
+   * - r03 top, regions
+     - top
+     - placement
+     - -403
+     - -41,500
+     - not run
+     - not routed
+     - not routed
+     - 
+   * - r03 top, run 9
+     - top
+     - placement
+     - -11.1
+     - -52
+     - not run
+     - not routed
+     - not routed
+     - 64,659 (placed, with macros)
+   * - r04 function checks
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The pictures ``merge_tile_placed.png`` and ``margaret_mfnr_placed.png`` are
+written by ``scripts/picture.tcl`` from the placed layouts of r02 and r03.
