@@ -25,7 +25,7 @@ FINE_WIDTH = 64
 FINE_HEIGHT = 16
 
 
-# Random helpers
+# Random numbers
 
 def gaussian(rng, sigma):
     # Sum four integer uniforms so that the values depend on random() alone, which is
