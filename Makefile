@@ -112,7 +112,13 @@ model-tests:
 	$(PYTHON) -m unittest discover -s model -v
 
 # the project's test command
-check: model-tests function-top function-tile place-tile flow-check-tile equiv-placed-tile check-tile early-tile abstract-tile early-top
-	@echo "check: all passed"
+CHECK_STEPS := model-tests function-top function-tile place-tile flow-check-tile equiv-placed-tile check-tile early-tile abstract-tile early-top
+check: $(CHECK_STEPS)
+	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
 
 .PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check
+
+# back end of each level and the project's own checks
+-include flow/tile_backend.mk
+-include flow/top_backend.mk
+-include scripts/checks.mk

@@ -73,3 +73,32 @@ for any legal input, as noted.
        enable
      - every ``A`` register is written before it is read after a reset, so
        opening its gate during reset changes no output.
+
+A later draw
+------------
+
+The draw follows each expression's text, so the RTL changes for placed
+timing drew other mutants. The CI run at commit fd6a80a passed both
+levels' mutation checks again (416 s at the top) with these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run caught it
+   * - ``weight_unit.sv:98``, bit 29 of the divider's operand select
+       (``u_tile6``, second unit)
+     - as above
+   * - a constant bit of the back end's tag memory
+     - to be traced
+   * - ``weight_unit.sv:123``, bit 20 of the variance sum stuck at 0 in
+       the clamp's overflow test (``u_tile0``, third unit)
+     - the clamp sees bits 24 to 16 together, and no case gives a variance
+       between 2^20 and 2^21 with the other bits clear
+   * - ``merge_tile.sv:114``, reset term of the noise register's clock-gate
+       enable
+     - the noise registers are loaded at every tile's last quad before they
+       are read, so opening their gate in reset changes no output
+   * - ``weight_unit.sv:62``, the divider's last-phase decode stuck at 1
+       (``u_tile3``, second unit)
+     - to be traced
