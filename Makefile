@@ -95,7 +95,7 @@ equiv-placed-tile: $(TILE)/placed_netlist.v
 	$(MAKE) equiv-tile TILE_EQUIV_NETLIST=$(TILE)/placed_netlist.v
 
 # sign-off checks that need no layout, and the early checks of each level
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function-top:
 	signoff run signoff/margaret_mfnr.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/ci/top_function
 
