@@ -81,15 +81,18 @@ module output_fifo (
   wire out_clk;
   wire [67:0] head = {entry_data[read_pointer_q[2]][67:46], entry_data[read_pointer_q[1]][45:23], entry_data[read_pointer_q[0]][22:0]};
 
+  // Open the gate in reset too, so that the flags on tlast and tuser leave
+  // reset known. The data bits need no reset.
   clock_gate u_out_gate (
     .clk         (clk_pix),
-    .enable      (load_out),
+    .enable      (load_out | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= head;
+    out_data_q[63:0] <= head[63:0];
+    out_data_q[67:64] <= rst_n ? head[67:64] : 4'd0;
   end
 
   assign merged_tvalid = out_valid_q;
