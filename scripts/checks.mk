@@ -1,0 +1,129 @@
+# Project checks beyond sign-off
+
+CHECKS_DIR := build/checks
+CHECKS_TOP_LEFS = $(REGFILE_LEFS) $(TILE)/merge_tile.lef
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TT_CELL_LIBS = $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2*.lib*))
+
+# The latest layout of a level, by stage
+latest_def = $(firstword $(wildcard $(1)/final.def $(1)/routed.def $(1)/cts.def $(1)/placed.def))
+
+# Netlist of a level's DEF for the tools that read Verilog
+define def_netlist
+	@mkdir -p $(CHECKS_DIR)/netlists
+	@echo "checks: netlist of $(1)"
+	@NETLIST_DEF=$(1) NETLIST_OUT=$(2) MACRO_LEFS="$(3)" $(OPENROAD) scripts/def_netlist.tcl > $(2).log 2>&1 \
+	  || { echo "FAIL  netlist of $(1), see $(2).log"; exit 1; }
+endef
+
+.PHONY: checks check-slvt check-outline check-fanout check-latency check-xprop check-scan check-scan-top check-flat-timing
+
+checks: check-slvt check-outline check-fanout check-latency check-xprop check-scan
+
+# SLVT share of the synthesized and the latest layout netlist of each level
+check-slvt:
+	@PYTHONPATH=scripts $(PYTHON) scripts/slvt_share.py merge_tile=$(TILE)/synth.v \
+	  $(addprefix merge_tile=,$(call latest_def,$(TILE))) margaret_mfnr=$(TOP)/synth.v \
+	  $(addprefix margaret_mfnr=,$(call latest_def,$(TOP)))
+
+# Starting utilization, aspect ratios and channels of the latest layouts
+check-outline:
+	@mkdir -p $(CHECKS_DIR)/outline
+	@status=0; \
+	echo "outline: merge_tile at the floorplan after the scan swap"; \
+	OUTLINE_LEVEL=merge_tile OUTLINE_START=1 OUTLINE_DEF=$(TILE)/scan.def $(OPENROAD) scripts/outline.tcl \
+	  > $(CHECKS_DIR)/outline/tile_start.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/outline/tile_start.log || status=1; \
+	tile_def=$(or $(call latest_def,$(TILE)),$(TILE)/placed.def); \
+	echo "outline: merge_tile in $$tile_def"; \
+	CHECK_LEVEL=merge_tile CHECK_DEF=$$tile_def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/outline/tile_floorplan.log 2>&1; \
+	$(PYTHON) scripts/pick_items.py $(CHECKS_DIR)/outline/tile_floorplan.log merge_tile "aspect ratio" || status=1; \
+	OUTLINE_LEVEL=merge_tile OUTLINE_DEF=$$tile_def $(OPENROAD) scripts/outline.tcl \
+	  > $(CHECKS_DIR)/outline/tile_layout.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/outline/tile_layout.log || status=1; \
+	top_def=$(or $(call latest_def,$(TOP)),$(TOP)/placed.def); \
+	echo "outline: margaret_mfnr in $$top_def"; \
+	CHECK_LEVEL=margaret_mfnr CHECK_DEF=$$top_def MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/outline/top_floorplan.log 2>&1; \
+	$(PYTHON) scripts/pick_items.py $(CHECKS_DIR)/outline/top_floorplan.log margaret_mfnr "aspect ratio" || status=1; \
+	OUTLINE_LEVEL=margaret_mfnr OUTLINE_DEF=$$top_def MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/outline.tcl \
+	  > $(CHECKS_DIR)/outline/top_channels.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/outline/top_channels.log || status=1; \
+	echo "outline: $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status
+
+# Loads of the broadcast registers in the latest netlist of each level
+check-fanout:
+	@status=0; \
+	PYTHONPATH=scripts $(PYTHON) scripts/fanout.py merge_tile $(or $(call latest_def,$(TILE)),$(TILE)/synth.v) \
+	  $(addprefix --lef ,$(REGFILE_LEFS)) || status=1; \
+	PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(or $(call latest_def,$(TOP)),$(TOP)/synth.v) \
+	  $(addprefix --lef ,$(CHECKS_TOP_LEFS)) || status=1; \
+	exit $$status
+
+# Merge and weight latency of the tile RTL, and one master for all tiles
+check-latency:
+	@mkdir -p $(CHECKS_DIR)/latency
+	@printf '%s\n' $(RTL_LIB_FILES) $(RTL_TILE_FILES) tests/icg_model.v tests/latency_tb.sv > $(CHECKS_DIR)/latency/files.f
+	@echo "latency: simulating merge_tile, log in $(CHECKS_DIR)/latency/sim.log"
+	@status=0; \
+	$(SIM) -f $(CHECKS_DIR)/latency/files.f --top latency_tb --seed 1 > $(CHECKS_DIR)/latency/sim.log 2>&1 || status=1; \
+	grep -E '^(offset|PASS|FAIL)' $(CHECKS_DIR)/latency/sim.log; \
+	grep -q '^latency: passed' $(CHECKS_DIR)/latency/sim.log || { echo "FAIL  latency simulation did not pass"; status=1; }; \
+	PYTHONPATH=scripts $(PYTHON) scripts/tile_masters.py $(TOP)/synth.v $(call latest_def,$(TOP)) || status=1; \
+	exit $$status
+
+# Known control outputs after both resets, in four states
+check-xprop:
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@printf '%s\n' $(RTL_SIM_FILES) tests/icg_model.v tests/xprop_tb.sv > $(CHECKS_DIR)/xprop/files.f
+	@echo "xprop: simulating margaret_mfnr, log in $(CHECKS_DIR)/xprop/sim.log"
+	@status=0; \
+	$(SIM) -f $(CHECKS_DIR)/xprop/files.f --top xprop_tb --seed 1 > $(CHECKS_DIR)/xprop/sim.log 2>&1 || status=1; \
+	grep -E '^(xprop|PASS|FAIL)' $(CHECKS_DIR)/xprop/sim.log; \
+	grep -q '^xprop: passed' $(CHECKS_DIR)/xprop/sim.log || status=1; \
+	exit $$status
+
+# Scan shift through every chain of the latest layouts
+$(CHECKS_DIR)/cells.v: scripts/liberty_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/liberty_models.py --out $@.new $(TT_CELL_LIBS) && mv $@.new $@
+
+CHECKS_TILE_DEF = $(or $(call latest_def,$(TILE)),$(TILE)/placed.def)
+CHECKS_TOP_DEF = $(or $(call latest_def,$(TOP)),$(TOP)/placed.def)
+
+check-scan: $(CHECKS_DIR)/cells.v
+	$(call def_netlist,$(CHECKS_TILE_DEF),$(CHECKS_DIR)/netlists/merge_tile_scan.v,$(REGFILE_LEFS))
+	@$(PYTHON) scripts/scan_shift.py --level merge_tile --cells $< --jobs $(THREADS) \
+	  --tile-netlist $(CHECKS_DIR)/netlists/merge_tile_scan.v --tile-chains $(TILE)/scan_chains.txt \
+	  --out $(CHECKS_DIR)/scan/merge_tile
+
+check-scan-top: $(CHECKS_DIR)/cells.v
+	$(call def_netlist,$(CHECKS_TILE_DEF),$(CHECKS_DIR)/netlists/merge_tile_scan.v,$(REGFILE_LEFS))
+	$(call def_netlist,$(CHECKS_TOP_DEF),$(CHECKS_DIR)/netlists/margaret_mfnr_scan.v,$(CHECKS_TOP_LEFS))
+	@$(PYTHON) scripts/scan_shift.py --level margaret_mfnr --cells $< --jobs $(THREADS) \
+	  --tile-netlist $(CHECKS_DIR)/netlists/merge_tile_scan.v --tile-chains $(TILE)/scan_chains.txt \
+	  --top-netlist $(CHECKS_DIR)/netlists/margaret_mfnr_scan.v --top-chains $(TOP)/scan_chains.txt \
+	  --macro-models $(RTL_MACRO_MODELS) --out $(CHECKS_DIR)/scan/margaret_mfnr
+
+# Flat timing of the routed hierarchy at SS and FF, and of the tile alone
+final_netlist = $(firstword $(wildcard $(1)/final.v build/signoff/$(notdir $(1))/layout/final.v))
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@$(if $(or $(call final_netlist,$(TILE)),$(wildcard $(TILE)/final.def)),true,echo "FAIL  flat timing: merge_tile is not routed, no $(TILE)/final.def or final netlist"; exit 1)
+	@$(if $(or $(call final_netlist,$(TOP)),$(wildcard $(TOP)/final.def)),true,echo "FAIL  flat timing: margaret_mfnr is not routed, no $(TOP)/final.def or final netlist"; exit 1)
+	$(if $(call final_netlist,$(TILE)),,$(call def_netlist,$(TILE)/final.def,$(CHECKS_DIR)/netlists/merge_tile_final.v,$(REGFILE_LEFS)))
+	$(if $(call final_netlist,$(TOP)),,$(call def_netlist,$(TOP)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_final.v,$(CHECKS_TOP_LEFS)))
+	@status=0; \
+	for corner in SS FF; do \
+	  for scope in tile hierarchy; do \
+	    echo "flat timing: $$scope at $$corner, log in $(CHECKS_DIR)/flat/$${scope}_$$corner.log"; \
+	    FLAT_CORNER=$$corner FLAT_SCOPE=$$scope \
+	      FLAT_NETLIST_merge_tile=$(or $(call final_netlist,$(TILE)),$(CHECKS_DIR)/netlists/merge_tile_final.v) \
+	      FLAT_NETLIST_margaret_mfnr=$(or $(call final_netlist,$(TOP)),$(CHECKS_DIR)/netlists/margaret_mfnr_final.v) \
+	      $(STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$${scope}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|flat timing)' $(CHECKS_DIR)/flat/$${scope}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
