@@ -44,3 +44,7 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[retimed]]
+registers = ["u_merge.*"]
+reason = "synthesis moves the merge pipeline's registers across its digit and sum logic; the routed netlist is proved equal to the synthesized one at every register"
