@@ -93,3 +93,7 @@ estimate until routing.
 
 The pictures ``merge_tile_placed.png`` and ``margaret_mfnr_placed.png`` are
 written by ``scripts/picture.tcl`` from the placed layouts of r02 and r03.
+
+``signoff.csv`` holds the main figures of each level's last whole sign-off
+run. The sign-off command writes it when run with ``--record``, and its
+``record`` check holds later runs to it within 2%.
