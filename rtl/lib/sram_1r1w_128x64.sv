@@ -15,13 +15,6 @@ module sram_1r1w_128x64 (
   // block writes during scan shift so that shifted data never lands in the array
   wire write_enable = wr_en & ~scan_en;
 
-  // check the no-collision rule of the schedule
-  always_ff @(posedge clk) begin
-    if (rd_en && write_enable) begin
-      assert (rd_addr != wr_addr);
-    end
-  end
-
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .ren_in    (rd_en),

@@ -212,22 +212,36 @@ module merge_tile #(
     end
   end
 
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  // Scan shift scrambles the state, so it holds them off until the next reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (!rst_n_q) begin
+      checks_on <= 1'b1;
+    end
+    else if (scan_en) begin
+      checks_on <= 1'b0;
+    end
+  end
+
   // merge latency
-  merge_latency_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q || scan_en)
+  merge_latency_check : assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n_q || scan_en)
     settled_cycles_q < 5'(MERGE_LATENCY) || merge_valid_q == $past(replay_valid_q, MERGE_LATENCY));
 
   // Check each weight write at its fixed cycle, and the last one against the
   // replay. The bound fails on every tile for a unit count that is too small.
-  weight_bound_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q || scan_en)
+  weight_bound_check : assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n_q || scan_en)
     !live_end || WEIGHT_LATENCY <= REPLAY_DELAY);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_weight_check
     localparam int WRITE_DELAY = 6 * (c / WEIGHT_UNITS) + 10;
 
-    weight_even_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q || scan_en)
+    weight_even_check : assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n_q || scan_en)
       settled_cycles_q < 5'(WRITE_DELAY) || !$past(live_end && !live_parity_q, WRITE_DELAY) || (write_even[c] && !write_odd[c]));
 
-    weight_odd_check : assert property (@(posedge clk_pix) disable iff (!rst_n_q || scan_en)
+    weight_odd_check : assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n_q || scan_en)
       settled_cycles_q < 5'(WRITE_DELAY) || !$past(live_end && live_parity_q, WRITE_DELAY) || (write_odd[c] && !write_even[c]));
   end
 

@@ -268,7 +268,21 @@ module apb_registers (
   // unused inputs
   wire unused_inputs = ^{apb_pprot, apb_pwdata[31:16], apb_pstrb[3:2], noise_offset[11:9], noise_offset[1:0]};
 
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  // Scan shift scrambles the state, so it holds them off until the next reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge apb_clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    else if (scan_en) begin
+      checks_on <= 1'b0;
+    end
+  end
+
   // checks
-  commit_while_idle: assert property (@(posedge apb_clk) !(commit_now && busy));
+  commit_while_idle: assert property (@(posedge apb_clk) disable iff (!checks_on) !(commit_now && busy));
 
 endmodule

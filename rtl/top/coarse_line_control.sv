@@ -260,13 +260,27 @@ module coarse_line_control (
     end
   end
 
-  no_coarse_read_write_collision: assert property (@(posedge clk_pix) disable iff (!rst_n)
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  // Scan shift scrambles the state, so it holds them off until the next reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    else if (scan_en) begin
+      checks_on <= 1'b0;
+    end
+  end
+
+  no_coarse_read_write_collision: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
     !(coarse_rd_en & coarse_wr_en & (coarse_rd_addr == coarse_wr_addr)));
 
-  no_skid_overflow: assert property (@(posedge clk_pix) disable iff (!rst_n)
+  no_skid_overflow: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
     !(take & skid_valid_q[skid_write_q]));
 
-  delivery_ends_at_last_column: assert property (@(posedge clk_pix) disable iff (!rst_n)
+  delivery_ends_at_last_column: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
     !(keep & head_last & ~(column_last_row & (column_q == 4'd15))));
 
 endmodule

@@ -1158,7 +1158,21 @@ module margaret_mfnr (
   // checks
   wire [7:0] alt_tready = {alt7_tready, alt6_tready, alt5_tready, alt4_tready, alt3_tready, alt2_tready, alt1_tready, alt0_tready};
 
-  replay_read_write_apart: assert property (@(posedge clk_pix) disable iff (!rst_front_n) !(replay_rd_en && (|replay_wr_en) && replay_rd_addr == replay_wr_addr));
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  // Scan shift scrambles the state, so it holds them off until the next reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (!rst_front_n) begin
+      checks_on <= 1'b1;
+    end
+    else if (scan_en) begin
+      checks_on <= 1'b0;
+    end
+  end
+
+  replay_read_write_apart: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_front_n) !(replay_rd_en && (|replay_wr_en) && replay_rd_addr == replay_wr_addr));
   // Every ready is low from the first edge after the synchronized reset falls.
   logic rst_pix_sync_seen_n;
 
@@ -1166,6 +1180,6 @@ module margaret_mfnr (
     rst_pix_sync_seen_n <= rst_pix_sync_n;
   end
 
-  ready_low_in_reset: assert property (@(posedge clk_pix) (rst_pix_sync_n || rst_pix_sync_seen_n) || !(ref_tready || (|alt_tready) || coarse_tready));
+  ready_low_in_reset: assert property (@(posedge clk_pix) disable iff (!checks_on) (rst_pix_sync_n || rst_pix_sync_seen_n) || !(ref_tready || (|alt_tready) || coarse_tready));
 
 endmodule

@@ -271,7 +271,24 @@ module merge_backend (
     .merged_tuser     (merged_tuser)
   );
 
-  tile_outputs_aligned: assert property (@(posedge clk_pix) disable iff (!rst_n)
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  // Scan shift scrambles the state, so it holds them off until the next reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    else if (scan_en) begin
+      checks_on <= 1'b0;
+    end
+  end
+
+  tiles_return_together: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
+    tile_merge_valid == {8{tile_merge_valid[0]}});
+
+  tile_outputs_aligned: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
     first_tile_valid == tag[0][VALID]);
 
 endmodule

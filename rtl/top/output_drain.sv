@@ -231,7 +231,21 @@ module output_drain (
     .merged_tuser  (merged_tuser)
   );
 
-  no_drain_queue_overflow: assert property (@(posedge clk_pix) disable iff (!rst_n)
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  // Scan shift scrambles the state, so it holds them off until the next reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    else if (scan_en) begin
+      checks_on <= 1'b0;
+    end
+  end
+
+  no_drain_queue_overflow: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
     !(tile_done & (queue_count_q == 4'(QUEUE_DEPTH)) & ~pop_tile));
 
 endmodule

@@ -196,16 +196,26 @@ module overlap_add (
   wire [6:0] update_addr = entry_address(update_row, update_col[2:1], update_tile, update_parity);
   wire update_bank = bank_q[4];
 
-  no_read_of_pending_write: assert property (@(posedge clk_pix) disable iff (!rst_n)
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_read_of_pending_write: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
     !(rmw_read_q & (
       (update_valid & (update_col[0] == rmw_bank_q) & (update_addr == rmw_addr_q)) |
       (update_valid_q & (update_bank == rmw_bank_q) & (update_addr_q == rmw_addr_q)) |
       (wr_en_q[rmw_bank_q] & (wr_addr_q == rmw_addr_q)))));
 
-  no_bank_read_write_collision: assert property (@(posedge clk_pix) disable iff (!rst_n)
+  no_bank_read_write_collision: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
     !((rd_en_q[0] & wr_en_q[0] & (rd_addr_q[0] == wr_addr_q)) | (rd_en_q[1] & wr_en_q[1] & (rd_addr_q[1] == wr_addr_q))));
 
-  drain_only_on_free_bank: assert property (@(posedge clk_pix) disable iff (!rst_n)
+  drain_only_on_free_bank: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n)
     !(drain_read & bank_busy_next[drain_bank]));
 
 endmodule

@@ -85,8 +85,18 @@ module stream_feeder (
   assign head_user  = head_beat[71:64];
   assign head_last  = head_beat[72];
 
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
-  skid_never_overrun: assert property (@(posedge clk_pix) disable iff (!rst_n) !(skid_full && accept));
-  pop_only_when_full: assert property (@(posedge clk_pix) disable iff (!rst_n) !pop || head_full);
+  skid_never_overrun: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n) !(skid_full && accept));
+  pop_only_when_full: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n) !pop || head_full);
 
 endmodule

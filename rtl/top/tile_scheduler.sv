@@ -322,12 +322,22 @@ module tile_scheduler (
 
   assign noise_level = level;
 
+  // Hold the checks off until this unit's reset has been seen, so that a
+  // simulation from a random state does not trip them before the reset.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
-  last_follows_count: assert property (@(posedge clk_pix) disable iff (!rst_n) !live_fire || ref_head_last == (quad == 6'd63));
-  user_only_at_start: assert property (@(posedge clk_pix) disable iff (!rst_n) !live_fire || at_tile_start || ref_head_user == 8'd0);
-  replays_apart: assert property (@(posedge clk_pix) disable iff (!rst_n) !replay_start || !replay_rd_en || read_quad == 6'd63);
-  one_tile_waiting: assert property (@(posedge clk_pix) disable iff (!rst_n) !(live_fire_last && wait_pending));
-  drained_after_admit: assert property (@(posedge clk_pix) disable iff (!rst_n) !tile_drained || in_flight != 3'd0 || admit);
-  credit_bounded: assert property (@(posedge clk_pix) disable iff (!rst_n) in_flight <= 3'(CREDIT_LIMIT + 1));
+  last_follows_count: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n) !live_fire || ref_head_last == (quad == 6'd63));
+  user_only_at_start: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n) !live_fire || at_tile_start || ref_head_user == 8'd0);
+  replays_apart: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n) !replay_start || !replay_rd_en || read_quad == 6'd63);
+  one_tile_waiting: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n) !(live_fire_last && wait_pending));
+  drained_after_admit: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n) !tile_drained || in_flight != 3'd0 || admit);
+  credit_bounded: assert property (@(posedge clk_pix) disable iff (!checks_on || !rst_n) in_flight <= 3'(CREDIT_LIMIT + 1));
 
 endmodule

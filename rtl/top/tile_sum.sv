@@ -38,9 +38,6 @@ module tile_sum (
 
   assign first_tile_valid = valid_q[0];
 
-  tiles_return_together: assert property (@(posedge clk_pix) disable iff (!rst_n)
-    valid_q == {8{valid_q[0]}});
-
   // mark tiles 0 to N-2 active
   always_ff @(posedge clk_pix) begin
     for (int channel = 0; channel < 4; channel++) begin
