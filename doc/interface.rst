@@ -303,8 +303,8 @@ Where requests meet
    * - case
      - outcome
    * - SRAM read and write of one address in one cycle
-     - Never happens by construction. The testbench asserts it at every
-       macro.
+     - Never happens by construction. Assertions where the addresses are
+       made check it at every macro in every simulation.
    * - a commit and the admission of a burst's first tile
      - If the pixel side has seen the request when the tile is next to be
        admitted, the tile waits until no tile is in flight and then runs

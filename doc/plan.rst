@@ -413,7 +413,9 @@ the 10% derate applies and every figure that rests on it is an estimate.
      - coarser level, 16 x 4 coarse quads
 
 A read and a write of the same address in one cycle never happen by
-construction, and the testbench asserts it at every macro.
+construction. Assertions where the addresses are made (the scheduler for
+the replay memories, the overlap-add for the accumulators, the coarse
+writer for the line buffer) check it in every simulation.
 
 Throughput
 ----------
