@@ -1,0 +1,188 @@
+# Top back-end settings and procedures
+
+# Clock tree
+set register_latency 595.0
+set default_tile_latency 350.0
+# Scale the tile's latency to the fast corner as the tile's own tree scales (121 ps at FF for 228 ps at SS).
+set tile_latency_fast_ratio 0.53
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set tile_pin_buffer BUFx12f_ASAP7_75t_R
+set memory_buffer BUFx12f_ASAP7_75t_R
+set delay_buffer BUFx4_ASAP7_75t_R
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tree_root_buffer BUFx12f_ASAP7_75t_R
+set tree_max_skew 60
+set tree_max_slew 60
+set min_clock_layer M5
+
+# Timing repair
+set hold_margin 10
+set hold_buffer_percent 20
+
+# Routing
+# Keep some room on M6 and M7 as well. Left whole, they take the spine's wires
+# on the first 10 um over the tiles, where detailed routing then leaves 2,400 faults.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_hold_margin 5
+
+# Times below are in ps. A late arrival carries the 5% derate of the constraints, so
+# nominal figures divide it out.
+set late_derate 1.05
+set early_derate 0.95
+
+proc log_line {report line} {
+  puts $line
+  set channel [open $report a]
+  puts $channel $line
+  close $channel
+}
+
+# Return the clock latency inside the tile that a view gives, 0 for an ideal view
+# Take the table's first entry, at the sharpest clock edge, which the tile pins come near.
+proc view_latency {view} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {[regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([-0-9.eE]+)} $text -> latency]} {
+    return $latency
+  }
+  return 0.0
+}
+
+# Return the tile's slow and fast views and its latency at each corner
+# A routed view gives the latency of its own tree. An ideal one gives none, so the
+# budget stands in for it, and the paths at the tile pins are then timed without it.
+proc tile_views {} {
+  set tile_dir [file join $::build_root $::tile_level]
+  set slow [file join $tile_dir $::tile_level\_SS.lib]
+  set fast [file join $tile_dir $::tile_level\_FF.lib]
+  set latency [view_latency $slow]
+  if {$latency > 0.0} {
+    return [list $slow $fast $latency [view_latency $fast] routed]
+  }
+  puts "tile view ideal: the tile pins are aimed at the budget of $::default_tile_latency ps inside the tile"
+  return [list $slow $fast $::default_tile_latency [expr {$::default_tile_latency * $::tile_latency_fast_ratio}] ideal]
+}
+
+# Open a saved stage with the slow and fast libraries as two corners
+# The register files have a typical view only, which serves both.
+proc open_corners {stage sdc} {
+  set flavours [netlist_flavours [file join $::build_root $::level synth.v]]
+  lassign [tile_views] slow_view fast_view ::tile_latency_ss ::tile_latency_ff ::tile_view_kind
+  puts [format "tile view %s: latency %.1f ps at SS, %.1f ps at FF" $::tile_view_kind $::tile_latency_ss $::tile_latency_ff]
+  define_corners SS FF
+  foreach corner {SS FF} view [list $slow_view $fast_view] {
+    foreach lib [cell_libs $flavours $corner] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::lib_dir/fakeregfile_128x64.lib
+    read_liberty -corner $corner $::lib_dir/fakeregfile_64x64.lib
+    read_liberty -corner $corner $view
+  }
+  read_db [stage_file $::level $stage odb]
+  read_sdc $sdc
+  set_parasitics
+  # Give M8 and M9 resistance, which the kit leaves out
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use_cells
+}
+
+# Return a pin's clock arrival without derate, at SS from the late and at FF from the early time
+proc pin_latency {pin corner} {
+  if {$corner eq "SS"} {
+    return [expr {[get_property $pin arrival_max_rise] / $::late_derate}]
+  }
+  return [expr {[get_property $pin arrival_min_rise] / $::early_derate}]
+}
+
+proc spread {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+proc clock_pins {kind} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    switch $kind {
+      tile { set match [expr {[$master getName] eq $::tile_level}] }
+      memory { set match [string match fakeregfile* [$master getName]] }
+    }
+    if {!$match} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk_pix wclk rclk}} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Print the insertion delay at the top's registers, the tile pins and the memory
+# pins, and the flat spread with the tile's own latency added to its pins
+proc report_insertion {report} {
+  set registers [register_clock_pins clk_pix]
+  set tiles [clock_pins tile]
+  set memories [clock_pins memory]
+  foreach corner {SS FF} inside [list $::tile_latency_ss $::tile_latency_ff] {
+    set register_times [lmap pin $registers {pin_latency $pin $corner}]
+    set tile_times [lmap pin $tiles {pin_latency $pin $corner}]
+    set memory_times [lmap pin $memories {pin_latency $pin $corner}]
+    foreach name {registers tiles memories} times [list $register_times $tile_times $memory_times] {
+      lassign [spread $times] low mean high
+      log_line $report [format "insertion %s %-9s min %6.1f mean %6.1f max %6.1f ps (%d pins)" \
+        $corner $name $low $mean $high [llength $times]]
+    }
+    set flat [concat $register_times [lmap time $tile_times {expr {$time + $inside}}]]
+    lassign [spread $flat] low mean high
+    log_line $report [format "insertion %s flat      skew %.1f ps with %.1f ps inside each tile" \
+      $corner [expr {$high - $low}] $inside]
+    lassign [spread [lmap pin [register_clock_pins apb_clk] {pin_latency $pin $corner}]] low mean high
+    log_line $report [format "insertion %s apb_clk   min %6.1f mean %6.1f max %6.1f ps" $corner $low $mean $high]
+  }
+  foreach corner {SS FF} {
+    with_output_to_variable skew { report_clock_skew -scenes $corner }
+    log_line $report "skew $corner:\n$skew"
+  }
+}
+
+# Print worst slack and total negative slack at each corner, and add the worst paths to a report
+proc report_corners {title report} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    log_line $report [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $title $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded >> $report
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded >> $report
+  }
+}
+
+proc count_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    return 0
+  }
+  set channel [open $drc_report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}

@@ -1,0 +1,52 @@
+# Top routing
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set ::clock_tree_built 1
+open_corners cts $::env(SDC)
+set_propagated_clock [all_clocks]
+set report [file join $build_root $level route_timing.rpt]
+file delete $report
+
+# Route globally on M2 to M7
+# M8 and M9 carry only the supply mesh. Clock wires stay on M5 and above, out of
+# the spine's crowded lower layers, where detours cost the west branch 40 ps.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [file join $build_root $level congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_insertion $report
+report_corners "groute" $report
+
+# Repair timing on the global routes and route the changes incrementally
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_placing_again
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -skip_placing_again
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners "groute repaired" $report
+write_db [stage_file $level groute odb]
+
+# Check antennas on the global routes
+# ASAP7's LEF carries no antenna rules and the kit has no diode, so bridges are the only repair.
+set antennas [check_antennas]
+puts "groute antenna violations: $antennas"
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# Detailed route
+set drc_report [file join $build_root $level route_drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+puts "route drc violations: [count_violations $drc_report]"
+puts "route antenna violations: [check_antennas]"
+
+save_stage $level routed
