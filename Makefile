@@ -119,6 +119,6 @@ check: $(CHECK_STEPS)
 .PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check
 
 # back end of each level and the project's own checks
--include flow/tile_backend.mk
--include flow/top_backend.mk
--include scripts/checks.mk
+include flow/tile_backend.mk
+include flow/top_backend.mk
+include scripts/checks.mk
