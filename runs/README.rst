@@ -90,9 +90,38 @@ estimate until routing.
      - 
      - 
      - 
+   * - r05 tile, routed
+     - tile
+     - GDS, sign-off PASS
+     - +25.0 (SS)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 3,565 (cells)
+   * - r06 top, 15 um trial spine
+     - top
+     - detailed route (not taken)
+     - +31.7 (SS)
+     - 0
+     - +5.7 (FF)
+     - 0 (raw capacity)
+     - 3,336
+     - 
+   * - r06 top, 10 um spine
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 62,139
+     - not routed
+     - 
 
 The pictures ``merge_tile_placed.png`` and ``margaret_mfnr_placed.png`` are
 written by ``scripts/picture.tcl`` from the placed layouts of r02 and r03.
+``signoff_merge_tile.txt`` is an excerpt of the tile's whole sign-off run
+of r05.
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run. The sign-off command writes it when run with ``--record``, and its
