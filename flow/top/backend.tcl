@@ -32,6 +32,11 @@ set eco_setup_margin 15
 # The sign-off run read one scan path's hold at FF 4.6 ps worse than this
 # stage's own extraction (-1.6 ps against +3.0 ps), so keep 8 ps in hand.
 set eco_hold_margin 8
+# A delay cell ahead of an end that the routed extraction reads under the
+# margin: the smallest one gives 15 to 20 ps at FF, and an end keeps at least
+# the reserve of setup slack at SS after it
+set hold_mend_cell HB1xp67_ASAP7_75t_R
+set hold_mend_setup_reserve 60
 
 # Times below are in ps. A late arrival carries the 5% derate of the constraints, so
 # nominal figures divide it out.
@@ -193,4 +198,141 @@ proc count_violations {drc_report} {
   set count [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
   return $count
+}
+
+# Placement after the tree
+# Repair after the tree moved registers and dropped new buffers over the
+# tiles, and legalizing then put 455 cells, 25 of them spine registers, in the
+# rows north and south of the tile array, 100 um from their nets: their wires
+# broke the slew limit and the leaves that reached them the clock slew limit.
+# Registers therefore stand still after the tree, and a cell that repair adds
+# or moves over the tile array goes back into the spine, which is half full.
+
+# Legalizing after repair may move a cell far along the spine but hardly across
+# it: left free, it put 161 cells of the crowded return hops in the rows north
+# and south of the tile array.
+set legal_displacement {80 4}
+
+# Return the tile array's west and east edges and the spine's south and north
+# edges in database units
+proc spine_band {} {
+  set xs {}
+  set ys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tile_level} {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set ys [lsort -integer -unique $ys]
+  if {[llength $ys] != 4} {
+    error "spine band: expected two rows of tiles, found tile edges at $ys"
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [lindex $ys 1] [lindex $ys 2]]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+# Set the placement status of every register that is only placed, or back
+proc hold_registers {hold} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$hold && $status eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend ::held_registers $inst
+      incr count
+    }
+  }
+  if {!$hold} {
+    foreach inst $::held_registers {
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+    set ::held_registers {}
+  }
+  return $count
+}
+set ::held_registers {}
+
+# Return each cell's place
+proc note_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# Move each cell that is new or moved since the note, and stands over the tile
+# array outside the spine, into the spine at the same x
+proc keep_in_spine {places} {
+  lassign [spine_band] west east south north
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {[dict exists $places $name] && [dict get $places $name] eq [list $x $y]} {
+      continue
+    }
+    set middle_x [expr {$x + [$master getWidth] / 2}]
+    if {$middle_x < $west || $middle_x > $east || ($y >= $south && $y + [$master getHeight] <= $north)} {
+      continue
+    }
+    set y [expr {min(max($y, $south), $north - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "keep in spine: $moved cells moved into the spine"
+  return $moved
+}
+
+# Put a delay cell ahead of each register input whose hold slack at either
+# corner is under the margin, where its setup slack can pay for the cell
+# Hold repair leaves a few such ends in a round, and routing takes a few ps
+# from others; a routed extraction then reads them first.
+proc mend_hold {margin cell setup_reserve} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set mended {}
+  set skipped {}
+  foreach corner {FF SS} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      set name [get_full_name $pin]
+      if {$name in $mended || $name in $skipped} {
+        continue
+      }
+      set inst_name [get_full_name [get_property $pin instance]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![is_register $inst]} {
+        lappend skipped $name
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $setup_reserve} {
+        puts [format "mend hold: %s left, setup slack %.1f ps under %.1f" $name $setup $setup_reserve]
+        lappend skipped $name
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_mend -net_name hold_mend_net
+      puts [format "mend hold: %s at %s, hold slack %.1f ps" $name $corner [sta::time_sta_ui [$path_end slack]]]
+      lappend mended $name
+    }
+  }
+  return [list [llength $mended] [llength $skipped]]
 }

@@ -411,6 +411,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers stand still after the tree, and new or moved cells over the tiles
+# go into the spine
+hold_registers 1
+set places [note_places]
+
 # Time the port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -449,7 +454,9 @@ repair_timing -setup -setup_margin 0 -skip_placing_again
 repair_design
 
 # Legalize
-detailed_placement
+keep_in_spine $places
+detailed_placement -max_displacement $legal_displacement
+hold_registers 0
 check_placement -verbose
 estimate_parasitics -placement
 

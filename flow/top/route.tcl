@@ -37,12 +37,17 @@ foreach inst [$block getInsts] {
 puts "long nets: $freed freed for repair"
 
 # Repair timing on the global routes and route the changes incrementally
+# Registers stand still, and new or moved cells over the tiles go into the spine
+hold_registers 1
+set places [note_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -skip_placing_again
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -skip_placing_again
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-detailed_placement
+keep_in_spine $places
+detailed_placement -max_displacement $legal_displacement
+hold_registers 0
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners "groute repaired" $report
