@@ -37,6 +37,9 @@ set eco_hold_margin 8
 # the reserve of setup slack at SS after it
 set hold_mend_cell HB1xp67_ASAP7_75t_R
 set hold_mend_setup_reserve 60
+# Rounds of the ECO stage, the first on the stage's input and each later one
+# on its own routed extraction
+set eco_rounds 2
 
 # Times below are in ps. A late arrival carries the 5% derate of the constraints, so
 # nominal figures divide it out.
@@ -336,3 +339,4 @@ proc mend_hold {margin cell setup_reserve} {
   }
   return [list [llength $mended] [llength $skipped]]
 }
+

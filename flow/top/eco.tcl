@@ -72,50 +72,61 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer 
   -top_routing_layer $max_routing_layer -verbose 1
 puts "eco drc violations: [count_violations $drc_report]"
 
-# Second round: mend the hold ends that the routed extraction reads under the margin
-set spef [file join $build_root $level eco_routed.spef]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
-}
-report_corners "eco routed" $report
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-hold_registers 1
-set places [note_places]
-global_route -start_incremental
-lassign [mend_hold $eco_hold_margin $hold_mend_cell $hold_mend_setup_reserve] mended left
-log_line $report "eco: $mended hold ends mended with $hold_mend_cell, $left left"
-keep_in_spine $places
-detailed_placement -max_displacement $legal_displacement
-hold_registers 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+# Later rounds on the stage's own routed extraction: mend the hold ends under
+# the margin
+proc routed_round {round} {
+  global block build_root level platform_dir report drc_report min_routing_layer max_routing_layer
+  set spef [file join $build_root $level eco_round$round.spef]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  report_corners "eco round $round" $report
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  hold_registers 1
+  set places [note_places]
+  global_route -start_incremental
+  lassign [mend_hold $::eco_hold_margin $::hold_mend_cell $::hold_mend_setup_reserve] mended kept
+  log_line $report "eco round $round: $mended hold ends mended with $::hold_mend_cell, $kept left"
+  keep_in_spine $places
+  detailed_placement -max_displacement $::legal_displacement
+  hold_registers 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  log_line $report "eco round $round: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  if {[dict size $touched] > 0} {
+    detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+    puts "eco round $round drc violations: [count_violations $drc_report]"
+  }
+  return [dict size $touched]
 }
-log_line $report "eco: [dict size $touched] nets routed again in the second round"
-global_route -end_incremental
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
-  puts "eco second round drc violations: [count_violations $drc_report]"
+
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+  if {[routed_round $round] == 0} {
+    break
+  }
 }
 
 save_stage $level eco
