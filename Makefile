@@ -127,6 +127,8 @@ check: $(CHECK_STEPS)
 
 # Whole sign-off: both levels to GDS, the sign-off command on each, the
 # project's own checks, and the table in runs/
+# SIGNOFF_ARGS=--record adds each run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop check-scan check-scan-top \
 	check-flat-timing stage-report-final
 signoff:

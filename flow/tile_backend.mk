@@ -37,6 +37,6 @@ finish-tile: $(TILE)/final.odb $(TILE)/final.gds $(TILE_VIEWS)
 	@grep -E '^(final) ' $(TILE)/final.log
 
 signoff-tile: finish-tile
-	signoff run signoff/merge_tile.toml -j $(THREADS) --out build/signoff/merge_tile
+	signoff run signoff/merge_tile.toml -j $(THREADS) --out build/signoff/merge_tile $(SIGNOFF_ARGS)
 
 .PHONY: cts-tile route-tile finish-tile signoff-tile stage-report-final picture-tile-backend

@@ -47,6 +47,6 @@ picture-top-backend: $(TOP)/cts.png $(TOP)/final.png
 # Sign-off of the top, which reads the tile's whole run
 signoff-top: $(TOP)/final.gds
 	@test -f build/signoff/merge_tile/report.json || { echo "signoff-top: the tile has no whole sign-off run"; exit 1; }
-	signoff run signoff/margaret_mfnr.toml -j $(THREADS) --out build/signoff/margaret_mfnr
+	signoff run signoff/margaret_mfnr.toml -j $(THREADS) --out build/signoff/margaret_mfnr $(SIGNOFF_ARGS)
 
 .PHONY: signoff-top
