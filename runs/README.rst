@@ -117,6 +117,51 @@ estimate until routing.
      - 62,139
      - not routed
      - 
+   * - r08 run C (commit a81614a)
+     - top
+     - sign-off (whole run)
+     - +23.5 (SS)
+     - 0
+     - -1.6 (FF)
+     - 0 (router)
+     - 0
+     - 11,424 (cells)
+   * - r09 long-net reach 90 um
+     - top
+     - global route (stopped)
+     - -592.7 (placement)
+     - -353,988 (placement)
+     - not run
+     - 651 (global route, 1.72 M um)
+     - not routed
+     - 
+   * - r09 slow nets buffered in the ECO
+     - top
+     - ECO detailed route (stopped)
+     - 
+     - 
+     - 
+     - 66,211 nets routed again
+     - 47,236 after 3 passes
+     - 
+   * - r09 repeaters put back after placement
+     - top
+     - ECO (stopped)
+     - -815.7 (SS, routed)
+     - -182,776
+     - -15.2 (FF)
+     - 362,260 (incremental)
+     - 5,355
+     - 
+   * - r09 run D (commit 6652893)
+     - top
+     - sign-off (whole run)
+     - +9.9 (SS)
+     - 0
+     - +7.8 (FF)
+     - 132 (global route)
+     - 0
+     - 11,179 (cells)
 
 The pictures ``merge_tile_placed.png`` and ``margaret_mfnr_placed.png`` are
 written by ``scripts/picture.tcl`` from the placed layouts of r02 and r03.
@@ -129,7 +174,12 @@ run. The sign-off command writes it when run with ``--record``, and its
 
 Records after r07: ``r08_top_signoff.rst`` holds the first whole sign-off
 runs of the routed top (runs A and C, at commits b157b55 and a81614a), the
-fixes between them and the check-only run at commit 941b4b1.
-``signoff_margaret_mfnr.txt`` and ``signoff_merge_tile.txt`` are excerpts of
-the last whole run of each level, and ``margaret_mfnr_routed.png`` and
-``merge_tile_routed.png`` pictures of the routed layouts of commit a81614a.
+fixes between them and the check-only run at commit 941b4b1;
+``r09_top_spine_repair.rst`` the repairs that keep cells in the spine, three
+trials that were stopped, and run D (commit 6652893), the top's run within
+``make signoff``. ``signoff_margaret_mfnr.txt`` and ``signoff_merge_tile.txt``
+are excerpts of the last whole run of each level (both from that
+``make signoff``), ``signoff_table.rst`` is the table that it wrote, and
+``margaret_mfnr_routed.png`` is a picture of the routed top of commit 6652893
+(``merge_tile_routed.png``: the tile, whose layout has not changed since
+commit a81614a).
