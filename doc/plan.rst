@@ -568,3 +568,38 @@ The clock enters at the middle of the north edge, runs down the centre
 column channel to the middle of the spine, and a balanced tree in the spine
 feeds the eight tile clock pins at the middle of each tile's spine edge.
 The bands branch from the spine's ends.
+
+After the clock tree, registers stay where they stand through every repair
+and legalizing, and a cell that repair adds or moves over the tile array
+goes back into the spine at the same x; legalizing then moves a cell at
+most 4 um across the spine and 80 um along it. Left free, repair and
+legalizing put spine registers and buffers in the rows north and south of
+the array, 100 um from their nets.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit a81614a on. A later RTL change needs a reason
+from a report, a review or a failing test, and its commit names that
+reason. Coverage of lines and branches at both levels (90% each) is checked
+in ``make check`` from the freeze on. The outlines at the freeze, from the
+routed layouts, which the whole sign-off run at commit 6652893 gives again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+   * - ``merge_tile``
+     - 67.392 x 92.880
+     - 6,259.4
+     - 64.800 x 90.720
+     - 5,878.7
+   * - ``margaret_mfnr``
+     - 437.616 x 219.240
+     - 95,943
+     - 435.024 x 217.080
+     - 94,435
