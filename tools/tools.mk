@@ -174,3 +174,17 @@ tool-versions:
 	@laypnr --version
 	@poppy --version
 	@$(EQUIV) --version
+
+# synthesis of the ECO's patched top, as for the top
+ECO_SYNTH = $(SYNTH) tools/synth.tcl top margaret_mfnr out $(ECO) threads $(THREADS) \
+	sdc constraints/margaret_mfnr.func.sdc blackboxes merge_tile macro_libs '$(REGFILE_LIBS) $(TILE_LIB)' \
+	rtl '$(ECO_RTL_FILES)'
+
+$(ECO)/synth.stamp: content-check $(ECO_SRC)/applied
+	$(call content_stamp,$(ECO_SYNTH),$(ECO_RTL_FILES) $(TILE_LIB) constraints/margaret_mfnr.func.sdc tools/synth.tcl)
+
+$(ECO)/synth.v: $(ECO)/synth.stamp
+	@rm -rf $@ $(@D)/stages
+	@echo "synthesis: margaret_mfnr with the ECO's patch, log in $(@D)/synth.log"
+	@$(ECO_SYNTH) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E '^synth:|FLOW-040|PROOF-001' $(@D)/synth.log
