@@ -76,11 +76,165 @@ The flat timing puts the hierarchy's skew at 73.4 ps at SS, against
 the plan's 100 ps. The block's tree aims its latest pins 15 ps inside
 595 ps, because routing adds up to 12 ps after the tree is built, so the
 registers see the clock 44.9 ps before a tree balanced to 595 ps expects
-on the mean (550.1 ps), and up to 89.3 ps before. Against such a tree the
-block's input paths lose that much setup and gain that much hold, and its
-output paths gain setup and lose hold. The plan sets no insertion target for
-``apb_clk``; its tree is padded to the same latest pin as the pixel
-registers', for scan shift.
+on the mean (550.1 ps), and up to 89.3 ps before. The plan sets no
+insertion target for ``apb_clk``; its tree is padded to the same latest pin
+as the pixel registers', for scan shift.
+
+The constraints count each port's outside delay from the block's own mean
+clock arrival (see Ports and pins). The port timing run times every port
+path against a tree balanced to 595 ps instead. Your registers are clocked
+at that tree's latency, without derate, and the block's registers at their
+extracted arrivals. The outside delays, the minimum delays of 0, the
+uncertainty, drivers, loads and derates are those of ``func``. At FF your
+tree is taken at 334.0 ps, which is 595 ps scaled by the block's own mean
+insertion at FF and SS (308.8 and 550.1 ps), assuming that a tree of the
+same kit's buffers and wires speeds up as the block's does. ``apb_clk`` is
+taken at the same latency as ``clk_pix``. The run is ``make check-ports`` on
+run F's layout, the final DEF signed off at commit 53cc507, with the script
+of the commit that adds this table (*Port paths against a tree balanced to
+595 ps*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - direction
+     - corner
+     - worst setup (ps)
+     - worst hold (ps)
+   * - west
+     - input
+     - SS
+     - 18.9
+     - 176.3
+   * - west
+     - output
+     - SS
+     - 315.9
+     - 8.9
+   * - east
+     - input
+     - SS
+     - 22.3
+     - 167.1
+   * - east
+     - output
+     - SS
+     - 310.2
+     - 18.9
+   * - south
+     - input
+     - SS
+     - 17.8
+     - 148.2
+   * - south
+     - output
+     - SS
+     - 227.3
+     - 52.9
+   * - north, APB
+     - input
+     - SS
+     - 934.5
+     - 133.0
+   * - north, APB
+     - output
+     - SS
+     - 1,584.3
+     - 32.8
+   * - north, scan
+     - input
+     - SS
+     - 139.4
+     - 225.9
+   * - north, scan
+     - output
+     - SS
+     - 308.4
+     - 108.9
+   * - west
+     - input
+     - FF
+     - 263.3
+     - 88.7
+   * - west
+     - output
+     - FF
+     - 438.4
+     - -9.5
+   * - east
+     - input
+     - FF
+     - 239.6
+     - 87.3
+   * - east
+     - output
+     - FF
+     - 410.8
+     - -0.2
+   * - south
+     - input
+     - FF
+     - 242.2
+     - 81.5
+   * - south
+     - output
+     - FF
+     - 336.5
+     - 17.2
+   * - north, APB
+     - input
+     - FF
+     - 1,384.4
+     - 88.5
+   * - north, APB
+     - output
+     - FF
+     - 1,765.1
+     - -20.7
+   * - north, scan
+     - input
+     - FF
+     - 407.3
+     - 104.9
+   * - north, scan
+     - output
+     - FF
+     - 511.3
+     - 49.2
+
+Every port path meets setup and hold at SS. At FF three output paths miss
+hold by up to 20.7 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - register
+     - clock at the register, FF, early with derate (ps)
+     - hold at FF (ps)
+   * - ``apb_prdata[25]``
+     - ``u_apb.prdata_q[25]``
+     - 250.1
+     - -20.7
+   * - ``alt2_tready``
+     - ``u_feed_alt2.port_reset_q``
+     - 261.2
+     - -9.5
+   * - ``merged_tdata[42]``
+     - ``u_backend.u_drain.u_fifo.out_data_q[42]``
+     - 282.4
+     - -0.2
+
+A later outside clock takes its delay one for one from the input setup and
+output hold slacks and adds it to the other two. The port paths are
+therefore all met for an outside latency from 462.0 to 603.9 ps at SS and
+from 252.5 to 313.4 ps at FF. Keep your tree at FF within 313.4 ps at the
+registers on your side, or these three outputs need more hold margin in the
+block. Note that the run gives your tree no on-chip variation. With the
+block's 5% derate your tree would launch inputs and capture outputs about
+30 ps later at SS, more than the worst input setup (17.8 ps) and output
+hold (8.9 ps) there.
 
 Ports and pins
 --------------

@@ -96,10 +96,11 @@ No sign-off item is open. These stay open outside the sign-off:
   that wires can land on the pins. Sign-off takes the register files as
   black boxes by their LEF pins, so no check judges the change. If the real
   macro keeps the kit's bars, the top's wires on the 2,730 pins of its
-  thirteen 128 x 64 instances (run D's layout) break M4 spacing. The
+  thirteen 128 x 64 instances (run D's layout, and the same 2,730
+  in run F's) break M4 spacing. The
   integration guide, section Register-file abstract, gives the reason and
   the remedies.
 * DRC is judged on a sample of 10 um windows at each level, and the top's
-  windows were not all drawn (365 of 968 drawn, the tile's 67 of 70, with no marker).
+  windows were not all drawn (365 of 968 drawn, the tile's 67 of 70, with no judged marker).
 * Seven mutants survive the mutation runs (four at the top, three in the
   tile); none changes an output, one by proof and six by argument.

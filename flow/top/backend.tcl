@@ -47,6 +47,16 @@ set hold_mend_setup_reserve 60
 # Rounds of the ECO stage, the first on the stage's input and each later one
 # on its own routed extraction
 set eco_rounds 2
+# The outside registers of the ports are clocked by the ISP's tree, balanced
+# to 595 ps at SS. At FF it is taken to speed up as the block's own tree does:
+# 595 ps times 308.8 / 550.1 ps, the block's mean insertion at FF and SS in
+# run F's flat timing. Against it the output hold of three ports missed by
+# up to 20.7 ps at FF (runs/r14_port_paths.rst).
+set outside_latency_ff 334.0
+# Output ports that hold the margin at FF against that tree, with a delay
+# cell at a time ahead of the port's buffer, for at most this many rounds
+set port_hold_margin 8
+set port_hold_rounds 4
 
 # Times below are in ps. A late arrival carries the 5% derate of the constraints, so
 # nominal figures divide it out.
@@ -364,3 +374,56 @@ proc mend_hold {margin cell setup_reserve} {
   return [list [llength $mended] [llength $skipped]]
 }
 
+
+# Time the outputs' hold from outside registers clocked at the ISP's tree
+# latency instead of the block's mean arrival. Only the minimum delays are
+# set again, so setup keeps the constraints' own budgets.
+proc hold_outputs_from_outside {latency} {
+  set ports {}
+  foreach port [get_ports -quiet {ref_* alt* merged_* coarse_* apb_p*} -filter "direction == output"] {
+    lappend ports $port
+  }
+  foreach clock {clk_pix apb_clk} {
+    create_clock -name ${clock}_outside -period [get_property [get_clocks $clock] period]
+    set_clock_latency $latency [get_clocks ${clock}_outside]
+    set_clock_uncertainty -hold 8 [get_clocks ${clock}_outside]
+  }
+  set apb [get_ports -quiet apb_p* -filter "direction == output"]
+  foreach port $ports {
+    set clock [expr {[lsearch -exact $apb $port] >= 0 ? "apb_clk_outside" : "clk_pix_outside"}]
+    unset_output_delay -min $port
+    set_output_delay -min 0 -clock [get_clocks $clock] $port
+  }
+  return $ports
+}
+
+# Put a delay cell ahead of the buffer that drives each output port whose
+# hold slack at FF is under the margin
+proc mend_output_hold {ports margin cell setup_reserve} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set mended 0
+  foreach path_end [find_timing_paths -path_delay min -scenes FF -to $ports -slack_max $margin \
+      -group_path_count [llength $ports] -endpoint_path_count 1] {
+    set port [get_full_name [$path_end pin]]
+    set net [[$block findBTerm $port] getNet]
+    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $driver] != 1 || ![string match BUF* [[[lindex $driver 0] getMaster] getName]]} {
+      puts "mend output hold: $port has no buffer at its pin, left"
+      continue
+    }
+    set buffer [lindex $driver 0]
+    set input [get_pins [$buffer getName]/A]
+    if {[get_property $input slack_max] < $setup_reserve} {
+      puts [format "mend output hold: %s left, setup slack %.1f ps" $port [get_property $input slack_max]]
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [list $input] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_hold -net_name port_hold_net
+    puts [format "mend output hold: %s, hold slack %.1f ps at FF" $port [sta::time_sta_ui [$path_end slack]]]
+    incr mended
+  }
+  return $mended
+}

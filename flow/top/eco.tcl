@@ -129,4 +129,59 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   }
 }
 
+# Output hold against the ISP's tree, on the stage's own routed extraction
+# The constraints are changed for this session alone; the later stages and
+# sign-off read them as written.
+set spef [file join $build_root $level eco_ports.spef]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+set outputs [hold_outputs_from_outside $outside_latency_ff]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+hold_registers 1
+set places [note_places]
+global_route -start_incremental
+set mended 0
+for {set round 1} {$round <= $port_hold_rounds} {incr round} {
+  set count [mend_output_hold $outputs $port_hold_margin $hold_mend_cell $hold_mend_setup_reserve]
+  log_line $report "eco ports round $round: $count output ports given a delay cell against a tree of $outside_latency_ff ps at FF"
+  incr mended $count
+  if {$count == 0} {
+    break
+  }
+}
+keep_in_spine $places
+detailed_placement -max_displacement $legal_displacement
+hold_registers 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+log_line $report "eco ports: $mended delay cells, [dict size $touched] nets routed again"
+global_route -end_incremental
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  puts "eco ports drc violations: [count_violations $drc_report]"
+}
+
 save_stage $level eco
