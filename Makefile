@@ -1,6 +1,11 @@
 # MARGARET-MFNR layout
 
+# the ECO of release 1.1, on a patched copy of the sources
+ECO := build/margaret_mfnr_saturated
+ECO_SRC := build/eco/src
+
 include tools/tools.mk
+include eco/eco.mk
 
 THREADS ?= 8
 TILE := build/merge_tile
@@ -119,29 +124,32 @@ model-tests:
 	$(PYTHON) -m unittest discover -s model -v
 
 # the project's test command
-CHECK_STEPS := model-tests function-top function-tile place-tile flow-check-tile equiv-placed-tile check-tile early-tile abstract-tile early-top
+CHECK_STEPS := model-tests function-top function-tile model-tests-saturated function-saturated place-tile flow-check-tile equiv-placed-tile check-tile early-tile abstract-tile early-top
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
 
 .PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check
 
-# Whole sign-off: both levels to GDS, the hand-off views that sign-off
-# compares with the committed ones, the sign-off command on each, the
+# Whole sign-off: the tile, release 1.0's top and the patched top of release
+# 1.1 to GDS, the hand-off views that sign-off compares with the committed
+# ones, the sign-off command on the tile and on the patched top, the
 # project's own checks, and the table in runs/
 # SIGNOFF_ARGS=--record adds each run's figures to runs/signoff.csv.
+# make signoff-top signs off release 1.0's top on its own.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop check-scan check-scan-top \
-	check-flat-timing stage-report-final check-models
+SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop check-xprop-saturated check-scan \
+	check-scan-saturated check-flat-timing check-flat-timing-saturated stage-report-final check-models check-ports \
+	check-ports-saturated
 signoff:
 	@mkdir -p build/checks
 	@status=0; \
-	$(MAKE) finish-tile gds-top || status=1; \
+	$(MAKE) finish-tile gds-top gds-saturated || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-saturated || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) > build/checks/summary.txt 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' build/checks/summary.txt; \
-	$(PYTHON) scripts/signoff_table.py || status=1; \
+	$(PYTHON) scripts/signoff_table.py --levels merge_tile margaret_mfnr_saturated || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
@@ -150,5 +158,6 @@ signoff:
 # back end of each level, the hand-off and the project's own checks
 include flow/tile_backend.mk
 include flow/top_backend.mk
+include flow/eco_backend.mk
 include flow/handoff.mk
 include scripts/checks.mk

@@ -184,3 +184,72 @@ testbench runs (``+test=NAME``) listed in the README.
        logic behind the port enters reset, and changes only at edges.
      - ``pixel_reset``, ``both_resets`` (no ready after the first edge of a
        reset); placed timing (r03)
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS.SATURATED`` as a functional ECO on release 1.0's
+routed top. The change was reviewed in the same way. Its first draft
+cleared the flag when the pixel side loaded a committed set, and took the
+flag from the clamp sites. Test names are the testbench runs of the ECO's
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A commit may wait through a whole burst, so a flag that the load
+       clears is cleared before software can read the burst's result.
+     - serious
+     - The flag follows the bursts on the output side. A burst's first
+       merged quad clears it and sets it by its own samples, and between
+       bursts it holds the last burst's result.
+     - ``saturated`` (burst 4's set committed in clamped burst 3 and
+       loaded before its output ends, 1 after burst 3, 0 after burst 4),
+       and ``directed`` (1 after the directed case, 0 after the clamp
+       ranges)
+   * - DR-15
+     - A flag set at the clamp sites sees the last quads of one set after
+       the next set's load, and sees held data between tiles.
+     - serious
+     - The flag is taken from the quads that the output handshake takes.
+     - ``saturated`` (reads while a quad at a rail and a burst's first
+       quad wait with ``merged_tready`` low, and after ``rst_pix_n`` has
+       left a stale clamped quad in the output register), and every run's
+       reads of ``STATUS`` against the model's flag from its output stream
+   * - DR-16
+     - A flag cone built from the sums before saturation copies the whole
+       output arithmetic into the layout.
+     - serious
+     - The cone is compares of the output register's samples with the
+       rails. A sample that lands on a rail exactly also sets the flag
+       (*MARGARET-MFNR interface*, section *Saturation flag*).
+     - the model's unit tests, ``saturated`` (quads that land on a rail
+       and quads that clamp), and the cells that the layout's ECO stage
+       adds
+   * - DR-17
+     - The start database must be the routed top after release 1.0's own
+       timing ECO, before fill, and a new stage must not reuse that ECO's
+       names.
+     - serious
+     - The layout's ECO stage starts from that database under names of
+       its own.
+     - the layout's ECO stage and the ``frozen`` check of the ECO's
+       sign-off
+   * - DR-18
+     - The new registers sit on two clocks. Each needs an ungated leaf,
+       and the scan chain needs them on either side of its lockup latch.
+     - serious
+     - The flag takes an ungated ``clk_pix`` leaf and the two synchronizer
+       stages an ungated ``apb_clk`` leaf. In the scan chain the flag joins
+       the ``clk_pix`` flops and the stages the ``apb_clk`` flops, on
+       either side of the lockup latch between them.
+     - the layout's ECO stage, ``make check-scan-saturated``, and
+       ``saturated`` (reads with no commit in progress, after
+       ``apb_rst_n``)

@@ -254,7 +254,9 @@ zero. Writes honour ``apb_pstrb``. Every access completes with
    * - 0x008
      - ``STATUS``
      - bit 0 ``BUSY``: a committed set is on its way to the pixel side;
-       bit 1 ``VALID``: a committed set exists
+       bit 1 ``VALID``: a committed set exists;
+       bit 2 ``SATURATED`` (release 1.1): a merged quad of the current
+       burst has left with a sample at a rail
      - 0
      - read-only
    * - 0x040 + 4k, k = 0 to 7
@@ -282,6 +284,54 @@ An access to any other address, a read of ``COMMIT`` aside, ends with
 ``apb_pslverr`` and changes nothing, and a read then returns 0. The
 registers above are the staging copy. Nothing reaches the pixel side before
 a commit.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+``STATUS.SATURATED`` is new in release 1.1, the top built by the ECO of
+release 1.0's layout. Release 1.0 reads the bit as 0, like every reserved
+bit.
+
+The flag reads 1 when a merged quad of the current burst has left the
+block with a sample at either rail, 0x7FFF or 0x8000, and 0 otherwise. The
+current burst is the one whose first quad (``merged_tuser[2]``) left last.
+A quad leaves in the cycle in which ``merged_tvalid`` and ``merged_tready``
+are both high, and a quad that waits with ``merged_tready`` low does not
+count yet. The first quad of a burst clears the flag and sets it by its own
+samples in the same cycle. Between bursts the flag holds the result of the
+burst that left last. Read it once the DMA has taken a burst's last quad
+and before the next burst's output starts.
+
+The band difference, the collapse and the normalization all saturate to
+the rails, and the flag counts a sample at a rail as a clamp. A sample that
+lands on a rail exactly also sets it, as a flat area at 32767 in every
+frame does.
+
+The flag is one ``clk_pix`` register on the output side, and it
+reaches ``STATUS`` through a two-stage synchronizer on ``apb_clk`` beside
+the register block. Counted from the ``clk_pix`` edge that takes a quad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - takes the new value at
+   * - flag register
+     - the ``clk_pix`` edge that takes the quad
+   * - first synchronizer stage
+     - the first ``apb_clk`` edge after it
+   * - second synchronizer stage
+     - the second ``apb_clk`` edge
+   * - read data register
+     - the edge that ends a read's setup phase, from the third edge on
+
+A read whose setup phase starts at the second ``apb_clk`` edge after the
+quad's edge or later returns the new value. It completes at the fourth
+edge or later, 12 to 16 ns after the quad has left. When the first stage
+samples the flag as it changes, it can resolve one cycle late. A read that
+starts 20 ns (five ``apb_clk`` cycles) after a burst's last quad has left
+therefore returns that burst's result. Commits and the pixel side's loads
+of a set never change the flag.
 
 Commit
 ~~~~~~
@@ -338,7 +388,31 @@ Where requests meet
        fixed schedule
    * - an access in the first cycle after a reset ends
      - ``tready`` or ``apb_pready`` is already high only if the port can
-       take the transfer, and the transfer is taken normally
+       take the transfer, and the transfer is taken normally.
+       ``STATUS.SATURATED`` reads as the two rows on resets below say.
+   * - a burst's first quad has a sample at a rail
+     - the quad clears the flag and sets it in the same cycle, so
+       ``SATURATED`` reads 1 from that quad on
+   * - a quad at a rail waits with ``merged_tready`` low
+     - the flag changes only in the cycle in which the quad is taken
+   * - a read of ``STATUS`` while the flag crosses to ``apb_clk``
+     - returns the old or the new value of ``SATURATED``. Read again
+       20 ns later for the settled value.
+   * - a commit, or the pixel side's load of a set, during a burst
+     - neither touches the flag. A set that loads before a clamped
+       burst's last quads have left leaves ``SATURATED`` at 1 until the
+       next burst's first quad.
+   * - ``rst_pix_n`` alone
+     - clears the flag within the reset's minimum length of four
+       ``clk_pix`` cycles, and ``SATURATED`` follows with the latency of
+       a quad. A read in the first ``apb_clk`` cycle after a reset of
+       that length can still return the old value. The flag stays 0 until
+       the first quad of the burst at which the pixel side resumes.
+   * - ``apb_rst_n`` alone
+     - leaves the flag as it is, but clears the synchronizer with the
+       register block. A read that completes within three ``apb_clk``
+       cycles of ``apb_pready`` rising returns ``SATURATED`` as 0, and a
+       later one returns the flag.
 
 After a reset
 -------------
@@ -360,3 +434,9 @@ After ``apb_rst_n``, registers read their reset values, ``VALID`` is clear,
 and the pixel side keeps merging with the set it holds. If ``rst_pix_n``
 follows before a new commit, every ``tready`` stays low until the next
 commit.
+
+In release 1.1, reads during ``rst_pix_n`` complete normally and return
+``STATUS.SATURATED`` as 0 once the cleared flag has crossed. No read
+completes during ``apb_rst_n``, and after it ``SATURATED`` reads 0 for
+three ``apb_clk`` cycles although the flag keeps its value (*Where
+requests meet*).

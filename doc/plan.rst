@@ -586,6 +586,40 @@ most 4 um across the spine and 80 um along it. Left free, repair and
 legalizing put spine registers and buffers in the rows north and south of
 the array, 100 um from their nets.
 
+Release 1.1 patch
+-----------------
+
+Release 1.1 adds ``STATUS.SATURATED`` as a functional ECO on release 1.0's
+routed top, after its timing ECO and before fill. The tile and every start
+cell keep their places. The flag is taken at the output port, from the
+quads that the handshake takes, so that it follows the bursts as the DMA
+sees them and needs only compares on the output FIFO's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - place
+   * - ``u_saturation.saturated_q``
+     - ungated ``clk_pix`` leaf of the east band
+     - east band beside the output stage, x 410.7 um, y 145.5 um, with its
+       rail compares at x 421 to 435 um, y 98 to 132 um, next to the
+       output FIFO's data registers
+   * - ``u_sync_saturated.first_stage``, ``u_sync_saturated.sync_out``
+     - ungated ``apb_clk`` leaf of the register block
+     - beside the settings handshake's synchronizers at the register
+       block's south end, x 371 to 373 um, y 159 um
+
+The flag reaches the synchronizer through one pixel period at most, as
+every crossing from ``clk_pix`` to ``apb_clk`` does in the constraints, over
+about 50 um. The read data bit of ``STATUS`` gets its new cone in the
+register block. Scan chain 2 takes the flag in its ``clk_pix`` part and the
+two synchronizer stages at the end of its ``apb_clk`` part, ahead of the
+chain's lockup latch, with an inverter after the flag to keep the chain's
+polarity: 975 top flops in place of 972. The place figures are those of
+the patched layout in ``runs/r16_saturated_eco.rst``.
+
 RTL freeze
 ----------
 

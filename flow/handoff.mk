@@ -90,6 +90,30 @@ $(foreach corner,$(HANDOFF_CORNERS),\
     $(TOP)/final.def $(TOP)/synth.v $(REGFILE_LEFS) $(TOP_SDC) flow/handoff/timing_model.tcl $(HANDOFF_SCRIPTS),\
     $(HANDOFF_TOP)/margaret_mfnr_$(corner).spef $(HANDOFF_TILE)/merge_tile.lef $(HANDOFF_TILE)/merge_tile_$(corner).lib)))
 
+# patched top of release 1.1, written as the top's from its own layout
+HANDOFF_ECO := $(HANDOFF)/margaret_mfnr_saturated
+ECO_SDC_func := $(TOP_SDC)
+ECO_SDC_shift := constraints/margaret_mfnr.shift.sdc
+$(eval $(call handoff_copy,$(HANDOFF_ECO)/margaret_mfnr_saturated.gds,$(ECO)/final.gds,))
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_copy,$(HANDOFF_ECO)/margaret_mfnr_saturated_$(corner).spef,$(ECO)/final.spef,)))
+$(eval $(call handoff_step,$(HANDOFF_ECO)/margaret_mfnr_saturated.v,$(LAYOUT_ENV) LEVEL=margaret_mfnr_saturated $(PNR) flow/handoff/netlist.tcl,\
+  $(ECO)/final.def $(REGFILE_LEFS) flow/handoff/netlist.tcl $(HANDOFF_SCRIPTS),$(HANDOFF_TILE)/merge_tile.lef))
+$(HANDOFF_ECO)/margaret_mfnr_saturated.pg.v: $(HANDOFF_ECO)/margaret_mfnr_saturated.v ;
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_step,$(HANDOFF_ECO)/margaret_mfnr_saturated.$(mode).sdc,\
+    $(LAYOUT_ENV) LEVEL=margaret_mfnr_saturated MODE=$(mode) SOURCE_SDC=$(ECO_SDC_$(mode)) $(PNR) flow/handoff/sdc.tcl,\
+    $(ECO)/final.def $(ECO)/synth.v $(REGFILE_LEFS) $(ECO_SDC_$(mode)) flow/handoff/sdc.tcl $(HANDOFF_SCRIPTS),\
+    $(HANDOFF_ECO)/margaret_mfnr_saturated_SS.spef $(HANDOFF_ECO)/margaret_mfnr_saturated_FF.spef $(HANDOFF_TILE)/merge_tile.lef \
+    $(HANDOFF_TILE)/merge_tile_SS.lib $(HANDOFF_TILE)/merge_tile_FF.lib)))
+$(eval $(call handoff_step,$(HANDOFF_ECO)/margaret_mfnr_saturated.lef,$(LAYOUT_ENV) LEVEL=margaret_mfnr_saturated $(PNR) flow/handoff/abstract_lef.tcl,\
+  $(ECO)/final.def $(REGFILE_LEFS) flow/handoff/abstract_lef.tcl $(HANDOFF_SCRIPTS),$(HANDOFF_TILE)/merge_tile.lef))
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_step,$(HANDOFF_ECO)/margaret_mfnr_saturated_$(corner).lib,\
+    $(LAYOUT_ENV) LEVEL=margaret_mfnr_saturated CORNER=$(corner) SDC=$(ECO_SDC_func) $(PNR) flow/handoff/timing_model.tcl,\
+    $(ECO)/final.def $(ECO)/synth.v $(REGFILE_LEFS) $(ECO_SDC_func) flow/handoff/timing_model.tcl $(HANDOFF_SCRIPTS),\
+    $(HANDOFF_ECO)/margaret_mfnr_saturated_$(corner).spef $(HANDOFF_TILE)/merge_tile.lef $(HANDOFF_TILE)/merge_tile_$(corner).lib)))
+
 # Reports of the project's checks on the routed levels
 # A report is kept whatever its verdict, and make handoff fails on any FAIL line in it.
 $(call handoff_work,$(HANDOFF_TILE)/stage_report.txt).stamp: handoff-inputs
@@ -137,10 +161,21 @@ $(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt: $(call han
 	@mkdir -p $(@D)
 	@cp $< $@
 
+$(call handoff_work,$(HANDOFF_ECO)/fanout_report.txt).stamp: handoff-inputs $(HANDOFF_TILE)/merge_tile.lef
+	$(call handoff_stamp,fanout,$(ECO)/final.def $(HANDOFF_TOP_MACROS) scripts/fanout.py scripts/netlist.py)
+
+$(HANDOFF_ECO)/fanout_report.txt: $(call handoff_work,$(HANDOFF_ECO)/fanout_report.txt).stamp
+	@mkdir -p $(@D)
+	@echo "handoff: $@"
+	@PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(ECO)/final.def \
+	  $(addprefix --lef ,$(HANDOFF_TOP_MACROS)) > $@ 2>&1 || true
+
 HANDOFF_REPORTS := $(HANDOFF_TILE)/stage_report.txt $(HANDOFF_TILE)/fanout_report.txt $(HANDOFF_TOP)/fanout_report.txt \
+	$(HANDOFF_ECO)/fanout_report.txt \
 	$(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt
 
-HANDOFF_FILES := $(foreach level,merge_tile margaret_mfnr,\
+HANDOFF_LEVELS := merge_tile margaret_mfnr margaret_mfnr_saturated
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
 	$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v .pg.v $(HANDOFF_MODES:%=.%.sdc) \
 	  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)))
 
@@ -154,8 +189,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS)
 	echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), reports $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
-# Copy the abstracts and timing models of both levels to their committed places
-HANDOFF_VIEWS := $(foreach level,merge_tile margaret_mfnr,$(level)/$(level).lef $(HANDOFF_CORNERS:%=$(level)/$(level)_%.lib))
+# Copy the abstracts and timing models of each level to their committed places
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).lef $(HANDOFF_CORNERS:%=$(level)/$(level)_%.lib))
 
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@for view in $(HANDOFF_VIEWS); do mkdir -p $(VIEWS)/$$(dirname $$view); cp $(HANDOFF)/$$view $(VIEWS)/$$view; done

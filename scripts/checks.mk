@@ -16,10 +16,10 @@ define def_netlist
 	  || { echo "FAIL  netlist of $(1), see $(2).log"; exit 1; }
 endef
 
-.PHONY: checks check-slvt check-outline check-fanout check-latency check-xprop check-scan check-scan-top check-flat-timing \
-	check-models
+.PHONY: checks check-slvt check-outline check-fanout check-latency check-xprop check-xprop-saturated check-scan check-scan-top check-scan-saturated check-flat-timing check-flat-timing-saturated \
+	check-models check-ports check-ports-saturated
 
-checks: check-slvt check-outline check-fanout check-latency check-xprop check-scan
+checks: check-slvt check-outline check-fanout check-latency check-xprop check-scan check-ports
 
 # SLVT share of the synthesized and the latest layout netlist of each level
 check-slvt:
@@ -75,15 +75,24 @@ check-latency:
 	exit $$status
 
 # Known control outputs after both resets, in four states
+XPROP_FILES = $(RTL_SIM_FILES)
+XPROP_BENCH = tests/xprop_tb.sv
+XPROP_DIR = $(CHECKS_DIR)/xprop
+
 check-xprop:
-	@mkdir -p $(CHECKS_DIR)/xprop
-	@printf '%s\n' $(RTL_SIM_FILES) tests/icg_model.v tests/xprop_tb.sv > $(CHECKS_DIR)/xprop/files.f
-	@echo "xprop: simulating margaret_mfnr, log in $(CHECKS_DIR)/xprop/sim.log"
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $(XPROP_FILES) tests/icg_model.v $(XPROP_BENCH) > $(XPROP_DIR)/files.f
+	@echo "xprop: simulating margaret_mfnr, log in $(XPROP_DIR)/sim.log"
 	@status=0; \
-	$(SIM) -f $(CHECKS_DIR)/xprop/files.f --top xprop_tb --seed 1 > $(CHECKS_DIR)/xprop/sim.log 2>&1 || status=1; \
-	grep -E '^(xprop|PASS|FAIL)' $(CHECKS_DIR)/xprop/sim.log; \
-	grep -q '^xprop: passed' $(CHECKS_DIR)/xprop/sim.log || status=1; \
+	$(SIM) -f $(XPROP_DIR)/files.f --top xprop_tb --seed 1 > $(XPROP_DIR)/sim.log 2>&1 || status=1; \
+	grep -E '^(xprop|PASS|FAIL)' $(XPROP_DIR)/sim.log; \
+	grep -q '^xprop: passed' $(XPROP_DIR)/sim.log || status=1; \
 	exit $$status
+
+# the same on the patched RTL and testbench of release 1.1
+check-xprop-saturated: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory check-xprop XPROP_FILES="$(ECO_SIM_FILES)" XPROP_BENCH=$(ECO_SRC)/tests/xprop_tb.sv \
+	  XPROP_DIR=$(CHECKS_DIR)/xprop_saturated
 
 # Scan shift through every chain of the latest layouts
 $(CHECKS_DIR)/cells.v: scripts/liberty_models.py
@@ -107,8 +116,19 @@ check-scan-top: $(CHECKS_DIR)/cells.v
 	  --top-netlist $(CHECKS_DIR)/netlists/margaret_mfnr_scan.v --top-chains $(TOP)/scan_chains.txt \
 	  --macro-models $(RTL_MACRO_MODELS) --out $(CHECKS_DIR)/scan/margaret_mfnr
 
+# Scan shift through the chains of the patched top of release 1.1
+check-scan-saturated: $(CHECKS_DIR)/cells.v
+	$(call def_netlist,$(CHECKS_TILE_DEF),$(CHECKS_DIR)/netlists/merge_tile_scan.v,)
+	$(call def_netlist,$(ECO)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_scan.v,$(CHECKS_TOP_LEFS))
+	@$(PYTHON) scripts/scan_shift.py --level margaret_mfnr --cells $< --jobs $(THREADS) \
+	  --tile-netlist $(CHECKS_DIR)/netlists/merge_tile_scan.v --tile-chains $(TILE)/scan_chains.txt \
+	  --top-netlist $(CHECKS_DIR)/netlists/margaret_mfnr_saturated_scan.v --top-chains $(ECO)/scan_chains.txt \
+	  --macro-models $(RTL_MACRO_MODELS) --out $(CHECKS_DIR)/scan/margaret_mfnr_saturated
+
 # Flat timing of the routed hierarchy at SS and FF, and of the tile alone
-final_netlist = $(firstword $(wildcard $(1)/final.v build/signoff/$(notdir $(1))/layout/final.v))
+# A sign-off run's netlist serves only while it is newer than the level's final DEF.
+final_netlist = $(firstword $(wildcard $(1)/final.v) $(shell test build/signoff/$(notdir $(1))/layout/final.v -nt $(1)/final.def \
+	&& echo build/signoff/$(notdir $(1))/layout/final.v))
 
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -127,6 +147,72 @@ check-flat-timing:
 	    grep -E '^(PASS|FAIL|flat timing)' $(CHECKS_DIR)/flat/$${scope}_$$corner.log || status=1; \
 	  done; \
 	done; \
+	exit $$status
+
+# Flat timing of the patched top of release 1.1 with the tiles
+check-flat-timing-saturated:
+	@mkdir -p $(CHECKS_DIR)/flat_saturated
+	@test -f $(ECO)/final.def || { echo "FAIL  flat timing: the patched top is not routed, no $(ECO)/final.def"; exit 1; }
+	$(if $(call final_netlist,$(TILE)),,$(call def_netlist,$(TILE)/final.def,$(CHECKS_DIR)/netlists/merge_tile_final.v,))
+	$(call def_netlist,$(ECO)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_final.v,$(CHECKS_TOP_LEFS))
+	@status=0; \
+	for corner in SS FF; do \
+	  echo "flat timing: patched hierarchy at $$corner, log in $(CHECKS_DIR)/flat_saturated/hierarchy_$$corner.log"; \
+	  FLAT_CORNER=$$corner FLAT_SCOPE=hierarchy \
+	    FLAT_NETLIST_merge_tile=$(or $(call final_netlist,$(TILE)),$(CHECKS_DIR)/netlists/merge_tile_final.v) \
+	    FLAT_NETLIST_margaret_mfnr=$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_final.v \
+	    FLAT_SPEF_margaret_mfnr=$(ECO)/final.spef \
+	    $(STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_saturated/hierarchy_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|flat timing)' $(CHECKS_DIR)/flat_saturated/hierarchy_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Port paths of the routed top against an outside tree balanced to PORT_LATENCY at SS
+# The FF run scales that latency by the block's own insertion, so it takes
+# the mean that the SS run measured.
+PORT_LATENCY ?= 595
+
+check-ports:
+	@mkdir -p $(CHECKS_DIR)/ports
+	@$(if $(or $(call final_netlist,$(TILE)),$(wildcard $(TILE)/final.def)),true,echo "FAIL  ports: merge_tile is not routed, no $(TILE)/final.def or final netlist"; exit 1)
+	@$(if $(or $(call final_netlist,$(TOP)),$(wildcard $(TOP)/final.def)),true,echo "FAIL  ports: margaret_mfnr is not routed, no $(TOP)/final.def or final netlist"; exit 1)
+	$(if $(call final_netlist,$(TILE)),,$(call def_netlist,$(TILE)/final.def,$(CHECKS_DIR)/netlists/merge_tile_final.v,))
+	$(if $(call final_netlist,$(TOP)),,$(call def_netlist,$(TOP)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_final.v,$(CHECKS_TOP_LEFS)))
+	@status=0; \
+	slow=; \
+	for corner in SS FF; do \
+	  log=$(CHECKS_DIR)/ports/$$corner.log; \
+	  echo "ports: $$corner, log in $$log"; \
+	  PORT_CORNER=$$corner PORT_LATENCY=$(PORT_LATENCY) PORT_SS_INSERTION=$$slow \
+	    PORT_NETLIST_merge_tile=$(or $(call final_netlist,$(TILE)),$(CHECKS_DIR)/netlists/merge_tile_final.v) \
+	    PORT_NETLIST_margaret_mfnr=$(or $(call final_netlist,$(TOP)),$(CHECKS_DIR)/netlists/margaret_mfnr_final.v) \
+	    $(STA) scripts/port_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|port timing: (mean|outside|at))' $$log || status=1; \
+	  slow=$$(sed -n 's/^port timing: mean insertion \([0-9.]*\) ps at SS .*/\1/p' $$log); \
+	done; \
+	echo "ports: $$([ $$status -eq 0 ] && echo passed || echo failed), tables in $(CHECKS_DIR)/ports"; \
+	exit $$status
+
+# Port paths of the patched top of release 1.1 against the ISP's tree
+check-ports-saturated:
+	@mkdir -p $(CHECKS_DIR)/ports_saturated
+	@test -f $(ECO)/final.def || { echo "FAIL  ports: the patched top is not routed, no $(ECO)/final.def"; exit 1; }
+	$(if $(call final_netlist,$(TILE)),,$(call def_netlist,$(TILE)/final.def,$(CHECKS_DIR)/netlists/merge_tile_final.v,))
+	$(call def_netlist,$(ECO)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_final.v,$(CHECKS_TOP_LEFS))
+	@status=0; \
+	slow=; \
+	for corner in SS FF; do \
+	  log=$(CHECKS_DIR)/ports_saturated/$$corner.log; \
+	  echo "ports: patched top at $$corner, log in $$log"; \
+	  PORT_CORNER=$$corner PORT_LATENCY=$(PORT_LATENCY) PORT_SS_INSERTION=$$slow \
+	    PORT_NETLIST_merge_tile=$(or $(call final_netlist,$(TILE)),$(CHECKS_DIR)/netlists/merge_tile_final.v) \
+	    PORT_NETLIST_margaret_mfnr=$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_final.v \
+	    PORT_SPEF_margaret_mfnr=$(ECO)/final.spef \
+	    $(STA) scripts/port_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|port timing: (mean|outside|at))' $$log || status=1; \
+	  slow=$$(sed -n 's/^port timing: mean insertion \([0-9.]*\) ps at SS .*/\1/p' $$log); \
+	done; \
+	echo "ports: patched top $$([ $$status -eq 0 ] && echo passed || echo failed), tables in $(CHECKS_DIR)/ports_saturated"; \
 	exit $$status
 
 # Timing models of both levels against their routed layouts at every corner

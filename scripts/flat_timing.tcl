@@ -39,6 +39,9 @@ proc final_netlist {level} {
 }
 
 proc final_spef {level} {
+  if {[info exists ::env(FLAT_SPEF_$level)]} {
+    return [first_file "$level parasitics" [list $::env(FLAT_SPEF_$level)]]
+  }
   return [first_file "$level parasitics" [list $::build_root/$level/${level}_$::corner.spef $::build_root/$level/final_$::corner.spef $::build_root/$level/final.spef \
     $::build_root/signoff/$level/parasitics/$::corner.spef $::build_root/signoff/$level/parasitics/*$::corner*.spef]]
 }

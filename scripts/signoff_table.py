@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sign-off table from the reports of both levels and the project's checks."""
+"""Sign-off table from the reports of the levels and the project's checks."""
 
 import argparse
 import json
@@ -8,7 +8,6 @@ import re
 import subprocess
 import sys
 
-LEVELS = ("merge_tile", "margaret_mfnr")
 FIGURES = (
     ("die area (um2)", "die_area_um2", "{:,.0f}"),
     ("cells placed", "placed_cells", "{:,.0f}"),
@@ -82,9 +81,11 @@ def main():
     parser.add_argument("--reports", default="build/signoff")
     parser.add_argument("--checks", default="build/checks/summary.txt")
     parser.add_argument("--out", default="runs/signoff_table.rst")
+    parser.add_argument("--levels", nargs="+", default=["merge_tile", "margaret_mfnr"])
     arguments = parser.parse_args()
+    levels = arguments.levels
 
-    reports = {level: read_report(arguments.reports, level) for level in LEVELS}
+    reports = {level: read_report(arguments.reports, level) for level in levels}
     checks = read_checks(arguments.checks)
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
@@ -97,24 +98,24 @@ def main():
 
     lines = ["Sign-off table", "==============", "",
              f"Written by ``scripts/signoff_table.py`` from the reports of ``make signoff`` at {source}.", ""]
-    lines += table(["figure"] + list(LEVELS),
-                   [["verdict"] + [reports[level]["verdict"] for level in LEVELS]]
-                   + [[name] + [figure(reports[level], key, form) for level in LEVELS] for name, key, form in FIGURES])
+    lines += table(["figure"] + list(levels),
+                   [["verdict"] + [reports[level]["verdict"] for level in levels]]
+                   + [[name] + [figure(reports[level], key, form) for level in levels] for name, key, form in FIGURES])
 
     names = []
-    for level in LEVELS:
+    for level in levels:
         for name in reports[level]["checks"]:
             if name not in names:
                 names.append(name)
     rows = []
     for name in names:
         row = [name]
-        for level in LEVELS:
+        for level in levels:
             check = reports[level]["checks"].get(name)
             row.append(check["status"] if isinstance(check, dict) else (check or "not run"))
         rows.append(row)
     lines += ["Checks of the sign-off command", "------------------------------", ""]
-    lines += table(["check"] + list(LEVELS), rows)
+    lines += table(["check"] + list(levels), rows)
 
     lines += ["Project checks", "--------------", ""]
     lines += table(["check", "result"], [[name, result] for name, result in checks])
@@ -123,7 +124,7 @@ def main():
         handle.write("\n".join(lines))
     failed = [name for name, result in checks if result == "FAIL"]
     print(f"signoff table: {arguments.out}, verdicts "
-          + ", ".join(f"{level} {reports[level]['verdict']}" for level in LEVELS)
+          + ", ".join(f"{level} {reports[level]['verdict']}" for level in levels)
           + f", {len(checks) - len(failed)} of {len(checks)} project checks passed")
     return 0
 

@@ -13,10 +13,11 @@ proc need_files {files} {
   }
 }
 
-# Return the LEFs of a level's macros: at the top the register files, of
-# which the 128x64 one is the build's own, and the tile's hand-off abstract
+# Return the LEFs of a level's macros: at the top and its patched copy the
+# register files, of which the 128x64 one is the build's own, and the tile's
+# hand-off abstract
 proc macro_lefs {level} {
-  if {$level ne "margaret_mfnr"} {
+  if {![string match margaret_mfnr* $level]} {
     return {}
   }
   return [list [file join $::build_root lib fakeregfile_128x64.lef] $::platform_dir/lef/fakeregfile_64x64.lef \
@@ -43,7 +44,7 @@ proc read_layout {level} {
 # The register files have a typical view only, which serves every corner.
 proc corner_libs {level corner} {
   set libs [cell_libs [netlist_flavours [file join $::build_root $level synth.v]] $corner]
-  if {$level eq "margaret_mfnr"} {
+  if {[string match margaret_mfnr* $level]} {
     lappend libs $::lib_dir/fakeregfile_128x64.lib $::lib_dir/fakeregfile_64x64.lib \
       [file join $::handoff_root merge_tile merge_tile_$corner.lib]
   }

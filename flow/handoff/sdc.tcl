@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] layout.tcl]
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set out_dir [file join $handoff_root $level]
-set source_sdc constraints/$level.$mode.sdc
+set source_sdc [expr {[info exists ::env(SOURCE_SDC)] ? $::env(SOURCE_SDC) : "constraints/$level.$mode.sdc"}]
 need_files [list $source_sdc]
 
 # Load the slow and fast corners, as the layout does
