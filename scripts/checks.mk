@@ -21,11 +21,13 @@ endef
 
 checks: check-slvt check-outline check-fanout check-latency check-xprop check-scan check-ports
 
-# SLVT share of the synthesized and the latest layout netlist of each level
+# SLVT share of the synthesized and the latest layout netlist of each level,
+# and the routed layout of release 1.1's top once its ECO has run
 check-slvt:
 	@PYTHONPATH=scripts $(PYTHON) scripts/slvt_share.py merge_tile=$(TILE)/synth.v \
 	  $(addprefix merge_tile=,$(call latest_def,$(TILE))) margaret_mfnr=$(TOP)/synth.v \
-	  $(addprefix margaret_mfnr=,$(call latest_def,$(TOP)))
+	  $(addprefix margaret_mfnr=,$(call latest_def,$(TOP))) \
+	  $(if $(wildcard $(ECO)/final.def),margaret_mfnr_saturated=$(ECO)/final.def)
 
 # Starting utilization, aspect ratios and channels of the latest layouts
 check-outline:
@@ -215,9 +217,9 @@ check-ports-saturated:
 	echo "ports: patched top $$([ $$status -eq 0 ] && echo passed || echo failed), tables in $(CHECKS_DIR)/ports_saturated"; \
 	exit $$status
 
-# Timing models of both levels against their routed layouts at every corner
+# Timing models of the tile and both tops against their routed layouts at every corner
 MODEL_VIEWS ?= $(HANDOFF)
-MODEL_LEVELS ?= merge_tile margaret_mfnr
+MODEL_LEVELS ?= merge_tile margaret_mfnr margaret_mfnr_saturated
 MODEL_INPUTS = $(foreach level,$(MODEL_LEVELS),$(HANDOFF)/$(level)/$(level).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
 	  $(if $(filter $(HANDOFF),$(MODEL_VIEWS)),$(HANDOFF)/$(level)/$(level)_$(corner).lib)))

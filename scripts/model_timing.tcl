@@ -8,6 +8,9 @@ set side $::env(MODEL_SIDE)
 set views_dir $::env(MODEL_VIEWS)
 set out_file $::env(MODEL_OUT)
 
+# Release 1.1's top keeps the cell, ports and constraints of the top
+set design [expr {[string match margaret_mfnr* $level] ? "margaret_mfnr" : $level}]
+
 # Ports held to the model, each with the clock of its constraints
 # A few bits of every bus stand for the rest.
 set port_clocks [dict create \
@@ -45,7 +48,7 @@ if {$side eq "layout"} {
   set spef [file join $build_root handoff $level ${level}_$corner.spef]
   need_files [list $spef]
   read_verilog $netlist
-  link_design $level
+  link_design $design
   read_spef $spef
 } else {
   # Wrap the model in a netlist with the routed level's ports
@@ -62,7 +65,7 @@ if {$side eq "layout"} {
   foreach line $declarations {
     puts $channel "  [string trim $line]"
   }
-  puts $channel "  $level u_model ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+  puts $channel "  $design u_model ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $wrapper
@@ -71,14 +74,14 @@ if {$side eq "layout"} {
 
 # Read the constraints with their drivers, loads and derates on either side
 # The port budgets are replaced below, so they are read without the reference pins that the tree would give them.
-read_sdc constraints/$level.func.sdc
+read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 if {[llength [all_clocks]] == 0} {
   error "no clocks in the $side run of $level"
 }
 
 # Time the ports from and to the clock edges at the ports
-dict for {port clock} [dict get $port_clocks $level] {
+dict for {port clock} [dict get $port_clocks $design] {
   set object [get_ports $port]
   if {[get_property $object direction] eq "input"} {
     set_input_delay 0 -clock $clock $object
@@ -123,11 +126,11 @@ proc output_arrival {port rise_fall min_max clock} {
 }
 
 # Write one line a constraint, and none where the timing has no path
-puts "model timing: $level at $corner from the $side, [dict size [dict get $port_clocks $level]] ports"
+puts "model timing: $level at $corner from the $side, [dict size [dict get $port_clocks $design]] ports"
 set channel [open $out_file w]
 puts $channel "side $side $level $corner [expr {$side eq "layout" ? $netlist : $model_lib}]"
 set count 0
-dict for {port clock} [dict get $port_clocks $level] {
+dict for {port clock} [dict get $port_clocks $design] {
   set input [expr {[get_property [get_ports $port] direction] eq "input"}]
   foreach rise_fall {rise fall} {
     foreach min_max {max min} {

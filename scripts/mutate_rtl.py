@@ -14,6 +14,11 @@ MUTATIONS = {
         "    square = '0;\n",
         "    square = UNIT == 1 ? 38'h0020000000 : '0;\n",
         "bit 29 of the square operand's default set in weight unit 1 (weight_unit.sv:98)"),
+    "slope_select": (
+        "weight_unit.sv",
+        "    slope = '0;\n",
+        "    slope = UNIT == 1 ? 16'h0100 : '0;\n",
+        "bit 8 of the slope operand's default set in weight unit 1 (weight_unit.sv:98)"),
     "divide_last": (
         "weight_unit.sv",
         "  assign divide_last = busy_q & (phase_q == 3'd2) & (slot_q != 3'd0);\n",
