@@ -1,6 +1,6 @@
 name,figure,value
 margaret_mfnr,bench_quads_per_kcycle,1000
-margaret_mfnr,cell_area_um2,11475.9
+margaret_mfnr,cell_area_um2,11482.5
 margaret_mfnr,core_area_um2,94435
 margaret_mfnr,die_area_um2,95942.9
 margaret_mfnr,excepted_endpoints,12349
@@ -8,11 +8,25 @@ margaret_mfnr,exceptions,18
 margaret_mfnr,hold_slack_ns,0.012175
 margaret_mfnr,max_delays_ns,14.952
 margaret_mfnr,period_ns,0.952
-margaret_mfnr,power_mw,226.959
+margaret_mfnr,power_mw,226.96
 margaret_mfnr,setup_slack_ns,0.057814
 margaret_mfnr,synth_cells,46247
 margaret_mfnr,timed_endpoints,72346
-margaret_mfnr,wire_length_um,930361
+margaret_mfnr,wire_length_um,930434
+margaret_mfnr_saturated,bench_quads_per_kcycle,1000
+margaret_mfnr_saturated,cell_area_um2,11501.3
+margaret_mfnr_saturated,core_area_um2,94435
+margaret_mfnr_saturated,die_area_um2,95942.9
+margaret_mfnr_saturated,excepted_endpoints,12359
+margaret_mfnr_saturated,exceptions,18
+margaret_mfnr_saturated,hold_slack_ns,0.012175
+margaret_mfnr_saturated,max_delays_ns,14.952
+margaret_mfnr_saturated,period_ns,0.952
+margaret_mfnr_saturated,power_mw,226.888
+margaret_mfnr_saturated,setup_slack_ns,0.057815
+margaret_mfnr_saturated,synth_cells,46849
+margaret_mfnr_saturated,timed_endpoints,72358
+margaret_mfnr_saturated,wire_length_um,934119
 merge_tile,bench_quads_per_kcycle,1000
 merge_tile,cell_area_um2,3560.8
 merge_tile,core_area_um2,5878.66
