@@ -89,9 +89,8 @@ uncertainty, drivers, loads and derates are those of ``func``. At FF your
 tree is taken at 334.0 ps, which is 595 ps scaled by the block's own mean
 insertion at FF and SS (308.8 and 550.1 ps), assuming that a tree of the
 same kit's buffers and wires speeds up as the block's does. ``apb_clk`` is
-taken at the same latency as ``clk_pix``. The run is ``make check-ports`` on
-run F's layout, the final DEF signed off at commit 53cc507, with the script
-of the commit that adds this table (*Port paths against a tree balanced to
+taken at the same latency as ``clk_pix``. The table is ``make check-ports``
+on the layout of release 1.0.1 (*Port paths against a tree balanced to
 595 ps*).
 
 .. list-table::
@@ -110,18 +109,18 @@ of the commit that adds this table (*Port paths against a tree balanced to
    * - west
      - output
      - SS
-     - 315.9
-     - 8.9
+     - 308.3
+     - 49.1
    * - east
      - input
      - SS
-     - 22.3
-     - 167.1
+     - 22.1
+     - 167.3
    * - east
      - output
      - SS
-     - 310.2
-     - 18.9
+     - 303.5
+     - 34.9
    * - south
      - input
      - SS
@@ -141,7 +140,7 @@ of the commit that adds this table (*Port paths against a tree balanced to
      - output
      - SS
      - 1,584.3
-     - 32.8
+     - 91.1
    * - north, scan
      - input
      - SS
@@ -161,17 +160,17 @@ of the commit that adds this table (*Port paths against a tree balanced to
      - output
      - FF
      - 438.4
-     - -9.5
+     - 9.8
    * - east
      - input
      - FF
-     - 239.6
-     - 87.3
+     - 239.4
+     - 87.4
    * - east
      - output
      - FF
-     - 410.8
-     - -0.2
+     - 408.2
+     - 7.1
    * - south
      - input
      - FF
@@ -191,7 +190,7 @@ of the commit that adds this table (*Port paths against a tree balanced to
      - output
      - FF
      - 1,765.1
-     - -20.7
+     - 8.4
    * - north, scan
      - input
      - FF
@@ -203,38 +202,21 @@ of the commit that adds this table (*Port paths against a tree balanced to
      - 511.3
      - 49.2
 
-Every port path meets setup and hold at SS. At FF three output paths miss
-hold by up to 20.7 ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - register
-     - clock at the register, FF, early with derate (ps)
-     - hold at FF (ps)
-   * - ``apb_prdata[25]``
-     - ``u_apb.prdata_q[25]``
-     - 250.1
-     - -20.7
-   * - ``alt2_tready``
-     - ``u_feed_alt2.port_reset_q``
-     - 261.2
-     - -9.5
-   * - ``merged_tdata[42]``
-     - ``u_backend.u_drain.u_fifo.out_data_q[42]``
-     - 282.4
-     - -0.2
+On release 1.0's layout three outputs missed hold at FF against this tree,
+by up to 20.7 ps (``apb_prdata[25]``, ``alt2_tready`` and
+``merged_tdata[42]``), since their registers are clocked early in the
+block's tree and the paths to the pins are short. Release 1.0.1 puts a
+delay cell ahead of the output buffer of each output whose hold at FF
+against the tree was under 8 ps, 112 cells in all, and every port path now
+meets setup and hold at both corners.
 
 A later outside clock takes its delay one for one from the input setup and
 output hold slacks and adds it to the other two. The port paths are
-therefore all met for an outside latency from 462.0 to 603.9 ps at SS and
-from 252.5 to 313.4 ps at FF. Keep your tree at FF within 313.4 ps at the
-registers on your side, or these three outputs need more hold margin in the
-block. Note that the run gives your tree no on-chip variation. With the
-block's 5% derate your tree would launch inputs and capture outputs about
-30 ps later at SS, more than the worst input setup (17.8 ps) and output
-hold (8.9 ps) there.
+therefore all met for an outside latency from 462.0 to 612.8 ps at SS and
+from 252.5 to 341.2 ps at FF. Note that the run gives your tree no on-chip
+variation. With the block's 5% derate your tree would launch inputs and
+capture outputs about 30 ps later at SS, more than the worst input setup
+(17.8 ps) there.
 
 Ports and pins
 --------------
@@ -676,12 +658,13 @@ did not achieve (the 2,688 violations above).
 Hand-off files
 --------------
 
-Hand-off commit: (set at release)
-
-``make handoff`` builds the files of each level into
-``build/handoff/<level>/``, ``<level>`` being ``merge_tile`` or
-``margaret_mfnr``, from the routed layouts as they stand. The LEF and
-Liberty views are also committed under ``views/<level>/``.
+The README names the commit of each release. ``make handoff`` builds the
+files of each level into ``build/handoff/<level>/``, ``<level>`` being
+``merge_tile``, ``margaret_mfnr`` (release 1.0.1's top) or
+``margaret_mfnr_saturated`` (release 1.1's top, with ``STATUS.SATURATED``),
+from the routed layouts as they stand. The LEF and Liberty views are also
+committed under ``views/<level>/``. Both tops are the cell
+``margaret_mfnr``; integrate one of them.
 
 .. list-table::
    :header-rows: 1
@@ -712,3 +695,23 @@ Liberty views are also committed under ``views/<level>/``.
        only).
    * - ``fanout_report.txt``
      - Loads of every broadcast register.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS`` bit 2, ``SATURATED``, read-only, which tells
+your software that a burst's merged output reached a rail
+(*MARGARET-MFNR interface*, section Registers). Read it once the DMA has
+taken a burst's last quad and before the next burst's output starts. The
+bit was added as a functional ECO on release 1.0.1's routed top, so the
+pins, their order and the outline are release 1.0.1's, and so is every
+cell's place, but for the 47 gates of the old ``STATUS`` read cone that the
+ECO removed (``runs/r16_saturated_eco.rst``).
+
+In the views, ``margaret_mfnr_saturated.lef`` is the same abstract as
+``margaret_mfnr.lef``. The Liberty models differ in the arcs of the ports
+whose nets the ECO touched, such as ``apb_paddr``, ``apb_rst_n`` and the
+merged stream, by the new loads and reroutes; check them with your own
+timing rather than reusing release 1.0.1's numbers. The tile's views are
+unchanged.
+

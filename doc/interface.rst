@@ -10,8 +10,13 @@ Ports
 
 Every port is registered just inside its pin. Each ``tready`` is also
 gated by a register of the synchronized pixel reset, so it falls at the
-first ``clk_pix`` edge after ``rst_pix_n`` is asserted. ``apb_pready`` is
-gated by the APB domain's synchronized reset.
+first ``clk_pix`` edge after ``rst_pix_n`` is asserted. ``merged_tvalid``
+is not gated so: the output register takes the pixel reset through the
+reset's three-stage distribution pipeline, so for the first three
+``clk_pix`` edges after ``rst_pix_n`` falls it works on, and a quad may
+still be offered and taken there; from the fourth edge ``merged_tvalid``
+is low until a quad follows the reset. ``apb_pready`` is gated by the APB
+domain's synchronized reset.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,130 @@
-MARGARET-MFNR release 1.0
-=========================
+MARGARET-MFNR release notes
+===========================
 
-Release 1.0 hands off MARGARET-MFNR, the Laplacian-pyramid multi-frame merge
-of the camera ISP, as one hard block on ASAP7. The top, ``margaret_mfnr``,
+MARGARET-MFNR, the Laplacian-pyramid multi-frame merge of the camera ISP, is
+handed off as one hard block on ASAP7. Release 1.1 adds a read-only flag
+for clamped output; release 1.0.1 closes the port paths against the ISP's
+clock tree. Both keep release 1.0's function, tile and outline.
+
+Release 1.1
+-----------
+
+Hand-off commit: 96fa5a6, which holds run G's record.
+
+``STATUS`` bit 2, ``SATURATED``, reads 1 when a merged quad of the current
+burst left the block with a sample at either rail (0x7FFF or 0x8000), a
+sample that lands on a rail exactly included (*MARGARET-MFNR interface*,
+section Registers). It was made as a functional ECO on release 1.0.1's
+routed top: the RTL, model and testbench changes are patches in ``eco/``,
+and ``flow/top/saturated_patch.tcl`` copies the changed registers' cones
+into the routed database, places the 255 new cells in free sites with
+every other cell held, sweeps the 47 gates of the old read cone and routes
+461 nets again (``runs/r16_saturated_eco.rst``). Its top is
+``margaret_mfnr_saturated`` in ``build/handoff/`` and ``views/``; the cell
+is still ``margaret_mfnr``, and its abstract is release 1.0.1's.
+
+Run G's whole sign-off of ``margaret_mfnr_saturated`` (commit 1e1eafa,
+from an empty ``build/``) passes every check, and so does the release run
+at commit 96fa5a6 (*Release verdicts of release 1.1*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1's top
+     - release 1.1's top
+   * - setup, worst corner
+     - +57.8 ps
+     - +57.8 ps
+   * - hold, worst corner
+     - +12.2 ps
+     - +12.2 ps
+   * - power
+     - 226.96 mW
+     - 226.89 mW
+   * - static IR drop
+     - 1.20%
+     - 1.20%
+   * - placed cells
+     - 70,152
+     - 70,360 (255 added, 47 removed, none moved or resized)
+   * - nets rerouted (sign-off ``frozen``)
+     - 
+     - 632 (goal: at most 700)
+   * - line and branch coverage
+     - 98.9% / 97.3%
+     - 98.9% / 97.3%
+
+Both columns are run G's. The views of ``margaret_mfnr_saturated`` under
+``views/`` differ from release 1.0.1's top by the new registers' timing:
+the ports, pins and outline are the same, and ``STATUS`` bit 2 reads the
+flag (*MARGARET-MFNR integration*, section Release 1.1).
+
+Open at release 1.1, besides release 1.0.1's items below: the SS timing
+model of the ECO's top reads ``apb_pready``'s early clock-to-output 30.3 ps
+earlier than the routed top (the same arc and cause as release 1.0.1's,
+row ``check_models`` of ``signoff/pending``); survivor 31 of the patched
+RTL's mutation run is argued and not shown by a test; the testbench checks
+``merged_tvalid`` low from the second clock edge of a pixel reset, where
+the RTL's output register keeps it for three edges, and no case of the
+bench reaches that check (*MARGARET-MFNR interface*, section Ports).
+
+Release 1.0.1
+-------------
+
+Hand-off commit: 96fa5a6, the same as release 1.1's. The tile is release 1.0's.
+
+* Port paths against the ISP's tree. ``make check-ports`` times every port
+  path with the outside registers clocked at 595 ps at SS and 334.0 ps at
+  FF. On release 1.0's layout three outputs missed hold at FF by up to
+  20.7 ps. The top's timing ECO stage now puts a delay cell ahead of the
+  pin buffer of each output under 8 ps against that tree (112 cells), and
+  every port path passes at both corners (``runs/r14_port_paths.rst``).
+  The integration guide's table replaces its estimate.
+* The SS timing model's ``apb_pready`` arc: the model writer's timer takes
+  the two inputs of the reset bypass gate that share one net as switching
+  together, which OpenSTA does not, so the model reads 26.3 ps earlier than
+  the routed top on that arc. The check's bounds stay, and its row stays
+  open with this cause (``runs/r15_model_arc.rst``).
+* DRC windows: further seeds on the layouts of releases 1.0 and 1.0.1
+  drew 721 of the top's 968 windows with no judged marker
+  (``runs/drc_seeds.rst``); 247 windows are still undrawn, and this item
+  stays open.
+* Figures of the README corrected against the runs that they name, among
+  them the top's SLVT share, 9.8% in run F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run F)
+     - release 1.0.1 (run G)
+   * - setup, hold, worst corner
+     - +57.8 ps, +12.2 ps
+     - +57.8 ps, +12.2 ps
+   * - port paths against the 595 ps tree, worst FF output hold
+     - -20.7 ps (three outputs)
+     - +7.1 ps east, +8.4 ps APB, +9.8 ps west (``make check-ports``)
+   * - placed cells, cell area
+     - 70,040, 11,475.9 um2
+     - 70,152, 11,482.5 um2
+   * - wire
+     - 930,361 um
+     - 930,434 um
+   * - power
+     - 226.96 mW
+     - 226.96 mW
+   * - SLVT share of the routed top
+     - 9.8% (6,867 of 70,040)
+     - 9.8% (6,867 of 70,152)
+
+Run G signs off release 1.0.1's top as a whole run (SIGNOFF PASS, 30
+passed; *Sign-off table*).
+
+Release 1.0
+-----------
+
+Release 1.0 hands off the block as one hard macro on ASAP7. The top, ``margaret_mfnr``,
 is 437.616 x 219.240 um and holds eight instances of the hardened tile
 ``merge_tile`` (67.392 x 92.880 um) and fourteen register-file macros. It
 runs ``clk_pix`` at 952 ps and ``apb_clk`` at 4.0 ns. How you connect, clock,
@@ -14,7 +136,7 @@ from run F, the ``make signoff`` of commit 28c4a04, whose record commit
 53cc507 adds.
 
 Contents
---------
+~~~~~~~~
 
 Both levels are delivered with the same set of files, built by ``make
 handoff`` into ``build/handoff/<level>/``. The LEF and Liberty views are
@@ -42,7 +164,7 @@ also committed under ``views/<level>/``.
      - reports of the project's checks on the routed levels
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels pass their whole sign-off runs (SIGNOFF PASS) in run F, from an
 empty ``build/``, and again under the release bars at commit 53cc507.
@@ -80,7 +202,7 @@ the register files (*Top closure: repeater channels, the noise distribution
 and the tree's targets*).
 
 Open items
-----------
+~~~~~~~~~~
 
 No sign-off item is open. These stay open outside the sign-off:
 

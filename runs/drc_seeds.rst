@@ -31,6 +31,11 @@ The markers in rules that stock cells break too are counted, not judged.
      - 0 each
      - 111,381, 108,802
      - 1,749 s, 2,131 s
+   * - ``margaret_mfnr``
+     - 23, 41 (-j 4)
+     - 0 each
+     - 111,645, 109,955
+     - 1,948 s, 1,709 s
 
 Counted from the windows' shapes, with the runs of run F and of the release:
 
@@ -46,13 +51,156 @@ Counted from the windows' shapes, with the runs of run F and of the release:
      - 67 of 70
      - 1, 8
    * - ``margaret_mfnr``
-     - 776
-     - 365 of 968
-     - 1, 4
+     - 1,164
+     - 457 of 968
+     - 1, 6
 
 The tile's windows were drawn 4.6 times over in all, but three of them by
-no run. The top's were not: a draw of 194 windows takes about 29 minutes on
-4 threads, so drawing each window several times needs some fifteen more
-seeds, and seeds 21 and 22 drew many of the same windows. The windows of a run were told apart by the middle of their shapes
+no run. The windows of a run were told apart by the middle of their shapes
 (a probe outside the project), and the release run drew the same windows as
-run F. Both gaps stay open.
+run F.
+
+The draw is not even over the die. Twenty-five seeds between 23 and 53
+were started only until their windows were cut out, and stopped before the
+deck ran: together with the runs above they name 742 of the 968 windows. Most
+windows that no seed draws lie over the tile array's north and south rows,
+where the top has few shapes of its own, and over the register-file
+columns. Seed 41 was then run whole because it named the most windows not
+yet drawn (41), and seed 23 had been started before that was known. At
+about half an hour a draw on 4 threads, drawing every window would take
+many more seeds than this release could run, so 511 of the top's windows
+are still undrawn on release 1.0's layout.
+
+Release 1.0.1 changes the top only in 20 windows, the ones that hold its
+112 delay cells at the output pins or their wires (a probe on the final
+DEF). Of the 457 windows drawn on release 1.0's layout, 442 hold no
+change, so their draws stand for release 1.0.1 by that reasoning, not by
+a run. Release 1.0.1's and release 1.1's own whole sign-off runs each drew
+the default sample of 194 windows on their layouts, with no judged marker
+(107,198 and 107,322 stock markers, run G).
+
+Seeds on release 1.0.1's layout
+-------------------------------
+
+The draws went on, on release 1.0.1's layout, the final DEF of run G's top
+(sha256 3fa5eb3b18110554...), which differs from release 1.0's only by the
+112 delay cells at the output pins and their wires. The delay cells
+themselves stand in 13 of the 20 windows above (by their places in the
+final DEF). Each run is ``signoff run
+signoff/margaret_mfnr.toml --only drc --seed N -j 3`` (seeds 25 and 34 on
+4 threads) with its own ``--out``, two to four side by side and never beside a
+layout of the top or a whole sign-off of the top. One run's largest
+process peaks at 4.8 GB (seed 25, from ``/usr/bin/time -v``), and each
+deck thread adds about 0.45 GB.
+
+To choose the seeds, seeds 22 to 100 were started only until their
+windows were cut out, and stopped before the deck ran (a probe outside the
+project); the windows of each whole run below matched its probe. Together
+with the earlier whole runs they name 887 of the 968 windows. Each next
+seed was the one that named the most windows not yet drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed, in order run
+     - threads
+     - judged markers
+     - stock markers
+     - time
+   * - 25
+     - 4
+     - 0
+     - 108,190
+     - 2,254 s
+   * - 34
+     - 4
+     - 0
+     - 108,246
+     - 2,217 s
+   * - 39
+     - 3
+     - 0
+     - 108,084
+     - 2,688 s
+   * - 67
+     - 3
+     - 0
+     - 107,200
+     - 2,513 s
+   * - 80
+     - 3
+     - 0
+     - 107,638
+     - 2,550 s
+   * - 91
+     - 3
+     - 0
+     - 109,256
+     - 2,569 s
+   * - 61
+     - 3
+     - 0
+     - 108,003
+     - 2,440 s
+   * - 33
+     - 3
+     - 0
+     - 106,065
+     - 2,347 s
+   * - 38
+     - 3
+     - 0
+     - 110,366
+     - 2,458 s
+   * - 93
+     - 3
+     - 0
+     - 106,789
+     - 2,510 s
+   * - 49
+     - 3
+     - 0
+     - 109,344
+     - 2,553 s
+   * - 82
+     - 3
+     - 0
+     - 107,671
+     - 2,589 s
+   * - 29
+     - 3
+     - 0
+     - 107,880
+     - 2,482 s
+
+Every run passed. Counted from the windows' shapes, over the 20 runs of the
+top so far (run F, the release run of release 1.0 and seeds 21, 22, 23 and
+41 on release 1.0's layout; run G's default draw and the 13 seeds above on
+release 1.0.1's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - runs
+     - windows drawn
+   * - release 1.0
+     - 6
+     - 457 of 968
+   * - release 1.0.1
+     - 14
+     - 681 of 968, with all 13 windows that hold its delay cells
+   * - either
+     - 20 (3,880 draws)
+     - 721 of 968; least and most draws of a drawn window 1 and 20
+
+The 40 windows drawn on release 1.0's layout alone hold none of release
+1.0.1's delay cells, so by the reasoning above their draws stand for
+release 1.0.1. 247 of the top's windows are still undrawn. All but four
+lie west of x = 358 um (window columns 1 to 35), over the west band and
+the tile array, and 235 of them in window rows 0 to 6 and 15 to 21, the
+south and north halves of the tile rows. Of the 247, 166 are named by
+probed seeds that were not run, and 81 by none of the 79 seeds probed.
+The last seeds run added 11 to 13 windows each, so drawing all of them
+would take many more runs of about 40 minutes each. This item stays open.
+

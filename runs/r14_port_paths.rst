@@ -273,6 +273,61 @@ block's own tree is, it would launch inputs and capture outputs about
 30 ps later at SS, past the worst input setup (17.8 ps, ``coarse_tdata[51]``)
 and output hold (8.9 ps).
 
+Fix in release 1.0.1
+--------------------
+
+The cause is the hold margin of short output paths whose registers the
+block's tree clocks early, so the fix is at their drive. The top's timing
+ECO stage (``flow/top/eco.tcl``) now ends with a round on its own routed
+extraction that sets the outputs' minimum delays again from virtual clocks
+at 334.0 ps (``hold_outputs_from_outside`` in ``flow/top/backend.tcl``),
+for that session alone, and puts an ``HB1xp67`` ahead of the buffer at the
+pin of each output whose hold at FF is under 8 ps, until none is. The
+constraints that later stages and sign-off read are unchanged. The stage
+log::
+
+  eco ports round 1: 68 output ports given a delay cell against a tree of 334.0 ps at FF
+  eco ports round 2: 28 output ports given a delay cell against a tree of 334.0 ps at FF
+  eco ports round 3: 16 output ports given a delay cell against a tree of 334.0 ps at FF
+  eco ports round 4: 0 output ports given a delay cell against a tree of 334.0 ps at FF
+  eco ports: 112 delay cells, 180 nets routed again
+  eco ports drc violations: 0
+
+The stage's own reading is wider than the check's, since it counts every
+APB output (``apb_prdata[16]`` to ``[31]`` at -17.7 to -20.6 ps, for
+example) where the check prints the worst of each edge. The tree, the
+placement and routing up to the ECO stage are as in release 1.0: the
+stage's second round reads the same slacks as before (setup +48.4 ps at
+SS, hold +13.9 ps at FF). ``make check-ports`` on the new layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output hold at FF
+     - release 1.0
+     - release 1.0.1
+   * - west
+     - -9.5
+     - 9.8
+   * - east
+     - -0.2
+     - 7.1
+   * - south
+     - 17.2
+     - 17.2
+   * - north, APB
+     - -20.7
+     - 8.4
+   * - north, scan
+     - 49.2
+     - 49.2
+
+Every port path now passes at both corners, for an outside latency of
+462.0 to 612.8 ps at SS and 252.5 to 341.2 ps at FF. The worst SS figures
+are unchanged but for the outputs' hold, which the delay cells raise
+(west 49.1, east 34.9 and APB 91.1 ps). Setup of the outputs at SS lost at
+most 7.6 ps and keeps over 220 ps.
+
 Failing on a bad input
 ----------------------
 
@@ -304,6 +359,8 @@ What was run
   same result (about 4 minutes each), and with the bad inputs above.
 * The probe session for the "func" columns, at SS and FF, on the same
   loading.
+* ``make eco-top`` and ``make gds-top`` with the new round, then
+  ``make check-ports THREADS=4`` on release 1.0.1's layout, once.
 
 Not run: the TT corner, the ``shift`` mode, and the two resets, whose
 ``set_max_delay`` bound does not depend on the outside tree. The sign-off's
