@@ -188,3 +188,17 @@ $(ECO)/synth.v: $(ECO)/synth.stamp
 	@echo "synthesis: margaret_mfnr with the ECO's patch, log in $(@D)/synth.log"
 	@$(ECO_SYNTH) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E '^synth:|FLOW-040|PROOF-001' $(@D)/synth.log
+
+# synthesis of release 1.2's patched top, as for the top
+VALID_SYNTH = $(SYNTH) tools/synth.tcl top margaret_mfnr out $(VALID_ECO) threads $(THREADS) \
+	sdc constraints/margaret_mfnr.func.sdc blackboxes merge_tile macro_libs '$(REGFILE_LIBS) $(TILE_LIB)' \
+	rtl '$(VALID_RTL_FILES)'
+
+$(VALID_ECO)/synth.stamp: content-check $(VALID_SRC)/applied
+	$(call content_stamp,$(VALID_SYNTH),$(VALID_RTL_FILES) $(TILE_LIB) constraints/margaret_mfnr.func.sdc tools/synth.tcl)
+
+$(VALID_ECO)/synth.v: $(VALID_ECO)/synth.stamp
+	@rm -rf $@ $(@D)/stages
+	@echo "synthesis: margaret_mfnr with release 1.2's patch, log in $(@D)/synth.log"
+	@$(VALID_SYNTH) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E '^synth:|FLOW-040|PROOF-001' $(@D)/synth.log
