@@ -3,9 +3,13 @@
 # the ECO of release 1.1, on a patched copy of the sources
 ECO := build/margaret_mfnr_saturated
 ECO_SRC := build/eco/src
+# the ECO of release 1.2, on a copy of release 1.1's patched sources
+VALID_ECO := build/margaret_mfnr_valid_reset
+VALID_SRC := build/eco_valid_reset/src
 
 include tools/tools.mk
 include eco/eco.mk
+include eco_valid_reset/eco.mk
 
 THREADS ?= 8
 TILE := build/merge_tile
@@ -124,32 +128,39 @@ model-tests:
 	$(PYTHON) -m unittest discover -s model -v
 
 # the project's test command
-CHECK_STEPS := model-tests function-top function-tile model-tests-saturated function-saturated place-tile flow-check-tile equiv-placed-tile check-tile early-tile abstract-tile early-top
+# The function checks of the newest release run here; those of releases
+# 1.0.1 and 1.1 run in make signoff.
+CHECK_STEPS := model-tests function-tile model-tests-valid function-valid place-tile flow-check-tile equiv-placed-tile \
+	check-tile early-tile abstract-tile early-top
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
 
 .PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check
 
-# Whole sign-off: the tile, release 1.0's top and the patched top of release
-# 1.1 to GDS, the hand-off views that sign-off compares with the committed
-# ones, the sign-off command on the tile and on the patched top, the
-# project's own checks, and the table in runs/
+# Whole sign-off: the tile, release 1.0.1's top and the patched tops of
+# releases 1.1 and 1.2 to GDS, the hand-off views that sign-off compares with
+# the committed ones, the sign-off command on the tile and on release 1.2's
+# top, the function checks of the older releases, the project's own checks,
+# and the table in runs/
 # SIGNOFF_ARGS=--record adds each run's figures to runs/signoff.csv.
-# make signoff-top signs off release 1.0's top on its own.
+# make signoff-top and make signoff-saturated sign off releases 1.0.1 and 1.1.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop check-xprop-saturated check-scan \
-	check-scan-saturated check-flat-timing check-flat-timing-saturated stage-report-final check-models check-ports \
-	check-ports-saturated
+SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop check-xprop-saturated check-xprop-valid \
+	check-scan check-scan-valid check-flat-timing check-flat-timing-saturated check-flat-timing-valid stage-report-final \
+	check-models check-ports check-ports-saturated check-ports-valid
+OLDER_FUNCTION := model-tests-saturated function-top function-saturated
 signoff:
 	@mkdir -p build/checks
 	@status=0; \
-	$(MAKE) finish-tile gds-top gds-saturated || status=1; \
+	$(MAKE) finish-tile gds-top gds-saturated gds-valid || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-saturated || status=1; \
+	$(MAKE) signoff-valid || status=1; \
+	$(MAKE) -k $(OLDER_FUNCTION) > build/checks/older_function.txt 2>&1 || status=1; \
+	grep -E '^(SIGNOFF|Ran|OK|FAILED)' build/checks/older_function.txt; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) > build/checks/summary.txt 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' build/checks/summary.txt; \
-	$(PYTHON) scripts/signoff_table.py --levels merge_tile margaret_mfnr_saturated || status=1; \
+	$(PYTHON) scripts/signoff_table.py --levels merge_tile margaret_mfnr_valid_reset || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
@@ -159,5 +170,6 @@ signoff:
 include flow/tile_backend.mk
 include flow/top_backend.mk
 include flow/eco_backend.mk
+include flow/valid_reset_backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
