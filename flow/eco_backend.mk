@@ -3,6 +3,8 @@
 # changed registers of the patch: the flag, its synchronizer, and the read data bit of STATUS
 ECO_REGISTERS := 'u_saturation.saturated_q$$*' 'u_sync_saturated.*' 'u_apb.prdata_q[[]2]$$*'
 ECO_CONE_LEFS := $(TILE)/merge_tile.lef $(REGFILE_LEFS)
+# parts of the patch stage that both ECOs share
+PATCH_SCRIPTS := flow/top/patch_start.tcl flow/top/patch_cones.tcl flow/top/patch_places.tcl flow/top/patch_route.tcl
 ECO_INPUTS := flow/top/settings.tcl flow/top/backend.tcl flow/scan.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(ECO)/cones.txt: $(ECO)/synth.v scripts/eco_cones.py scripts/netlist.py $(ECO_CONE_LEFS)
@@ -12,14 +14,14 @@ $(ECO)/cones.txt: $(ECO)/synth.v scripts/eco_cones.py scripts/netlist.py $(ECO_C
 	  --prefix sat_ --out $@ > $(ECO)/cones.log 2>&1 || { cat $(ECO)/cones.log; exit 1; }
 	@tail -1 $(ECO)/cones.log
 
-$(eval $(call layout_step,$(ECO)/patch.odb,flow/top/saturated_patch.tcl,$(TOP)/eco.odb $(TOP)/scan_chains.txt $(ECO)/cones.txt $(ECO_INPUTS),SDC=$(TOP_SDC)))
+$(eval $(call layout_step,$(ECO)/patch.odb,flow/top/saturated_patch.tcl,$(TOP)/eco.odb $(TOP)/scan_chains.txt $(ECO)/cones.txt $(PATCH_SCRIPTS) $(ECO_INPUTS),SDC=$(TOP_SDC)))
 
 patch-saturated: $(ECO)/patch.odb
 	@grep -E '^patch' $(ECO)/patch_timing.rpt
 
 .PHONY: patch-saturated
 
-$(eval $(call layout_step,$(ECO)/final.odb,flow/top/saturated_finish.tcl,$(ECO)/patch.odb $(ECO_INPUTS),SDC=$(TOP_SDC)))
+$(eval $(call layout_step,$(ECO)/final.odb,flow/top/patch_finish.tcl,$(ECO)/patch.odb $(ECO_INPUTS),SDC=$(TOP_SDC) PATCH_LEVEL=margaret_mfnr_saturated))
 
 finish-saturated: $(ECO)/final.odb
 	@grep -E '^final ' $(ECO)/final.log

@@ -90,29 +90,47 @@ $(foreach corner,$(HANDOFF_CORNERS),\
     $(TOP)/final.def $(TOP)/synth.v $(REGFILE_LEFS) $(TOP_SDC) flow/handoff/timing_model.tcl $(HANDOFF_SCRIPTS),\
     $(HANDOFF_TOP)/margaret_mfnr_$(corner).spef $(HANDOFF_TILE)/merge_tile.lef $(HANDOFF_TILE)/merge_tile_$(corner).lib)))
 
-# patched top of release 1.1, written as the top's from its own layout
-HANDOFF_ECO := $(HANDOFF)/margaret_mfnr_saturated
+# Views of a patched top, written as the top's from its own layout, given
+# its level and build folder
 ECO_SDC_func := $(TOP_SDC)
 ECO_SDC_shift := constraints/margaret_mfnr.shift.sdc
-$(eval $(call handoff_copy,$(HANDOFF_ECO)/margaret_mfnr_saturated.gds,$(ECO)/final.gds,))
+
+define patched_top_views
+$(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(1).gds,$(2)/final.gds,))
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_copy,$(HANDOFF_ECO)/margaret_mfnr_saturated_$(corner).spef,$(ECO)/final.spef,)))
-$(eval $(call handoff_step,$(HANDOFF_ECO)/margaret_mfnr_saturated.v,$(LAYOUT_ENV) LEVEL=margaret_mfnr_saturated $(PNR) flow/handoff/netlist.tcl,\
-  $(ECO)/final.def $(REGFILE_LEFS) flow/handoff/netlist.tcl $(HANDOFF_SCRIPTS),$(HANDOFF_TILE)/merge_tile.lef))
-$(HANDOFF_ECO)/margaret_mfnr_saturated.pg.v: $(HANDOFF_ECO)/margaret_mfnr_saturated.v ;
+  $(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(1)_$(corner).spef,$(2)/final.spef,)))
+$(eval $(call handoff_step,$(HANDOFF)/$(1)/$(1).v,$(LAYOUT_ENV) LEVEL=$(1) $(PNR) flow/handoff/netlist.tcl,\
+  $(2)/final.def $(REGFILE_LEFS) flow/handoff/netlist.tcl $(HANDOFF_SCRIPTS),$(HANDOFF_TILE)/merge_tile.lef))
+$(HANDOFF)/$(1)/$(1).pg.v: $(HANDOFF)/$(1)/$(1).v ;
 $(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(call handoff_step,$(HANDOFF_ECO)/margaret_mfnr_saturated.$(mode).sdc,\
-    $(LAYOUT_ENV) LEVEL=margaret_mfnr_saturated MODE=$(mode) SOURCE_SDC=$(ECO_SDC_$(mode)) $(PNR) flow/handoff/sdc.tcl,\
-    $(ECO)/final.def $(ECO)/synth.v $(REGFILE_LEFS) $(ECO_SDC_$(mode)) flow/handoff/sdc.tcl $(HANDOFF_SCRIPTS),\
-    $(HANDOFF_ECO)/margaret_mfnr_saturated_SS.spef $(HANDOFF_ECO)/margaret_mfnr_saturated_FF.spef $(HANDOFF_TILE)/merge_tile.lef \
+  $(eval $(call handoff_step,$(HANDOFF)/$(1)/$(1).$(mode).sdc,\
+    $(LAYOUT_ENV) LEVEL=$(1) MODE=$(mode) SOURCE_SDC=$(ECO_SDC_$(mode)) $(PNR) flow/handoff/sdc.tcl,\
+    $(2)/final.def $(2)/synth.v $(REGFILE_LEFS) $(ECO_SDC_$(mode)) flow/handoff/sdc.tcl $(HANDOFF_SCRIPTS),\
+    $(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_FF.spef $(HANDOFF_TILE)/merge_tile.lef \
     $(HANDOFF_TILE)/merge_tile_SS.lib $(HANDOFF_TILE)/merge_tile_FF.lib)))
-$(eval $(call handoff_step,$(HANDOFF_ECO)/margaret_mfnr_saturated.lef,$(LAYOUT_ENV) LEVEL=margaret_mfnr_saturated $(PNR) flow/handoff/abstract_lef.tcl,\
-  $(ECO)/final.def $(REGFILE_LEFS) flow/handoff/abstract_lef.tcl $(HANDOFF_SCRIPTS),$(HANDOFF_TILE)/merge_tile.lef))
+$(eval $(call handoff_step,$(HANDOFF)/$(1)/$(1).lef,$(LAYOUT_ENV) LEVEL=$(1) $(PNR) flow/handoff/abstract_lef.tcl,\
+  $(2)/final.def $(REGFILE_LEFS) flow/handoff/abstract_lef.tcl $(HANDOFF_SCRIPTS),$(HANDOFF_TILE)/merge_tile.lef))
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_step,$(HANDOFF_ECO)/margaret_mfnr_saturated_$(corner).lib,\
-    $(LAYOUT_ENV) LEVEL=margaret_mfnr_saturated CORNER=$(corner) SDC=$(ECO_SDC_func) $(PNR) flow/handoff/timing_model.tcl,\
-    $(ECO)/final.def $(ECO)/synth.v $(REGFILE_LEFS) $(ECO_SDC_func) flow/handoff/timing_model.tcl $(HANDOFF_SCRIPTS),\
-    $(HANDOFF_ECO)/margaret_mfnr_saturated_$(corner).spef $(HANDOFF_TILE)/merge_tile.lef $(HANDOFF_TILE)/merge_tile_$(corner).lib)))
+  $(eval $(call handoff_step,$(HANDOFF)/$(1)/$(1)_$(corner).lib,\
+    $(LAYOUT_ENV) LEVEL=$(1) CORNER=$(corner) SDC=$(ECO_SDC_func) $(PNR) flow/handoff/timing_model.tcl,\
+    $(2)/final.def $(2)/synth.v $(REGFILE_LEFS) $(ECO_SDC_func) flow/handoff/timing_model.tcl $(HANDOFF_SCRIPTS),\
+    $(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF_TILE)/merge_tile.lef $(HANDOFF_TILE)/merge_tile_$(corner).lib)))
+
+$(call handoff_work,$(HANDOFF)/$(1)/fanout_report.txt).stamp: handoff-inputs $(HANDOFF_TILE)/merge_tile.lef
+	$$(call handoff_stamp,fanout,$(2)/final.def $(HANDOFF_TOP_MACROS) scripts/fanout.py scripts/netlist.py)
+
+$(HANDOFF)/$(1)/fanout_report.txt: $(call handoff_work,$(HANDOFF)/$(1)/fanout_report.txt).stamp
+	@mkdir -p $$(@D)
+	@echo "handoff: $$@"
+	@PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(2)/final.def \
+	  $(addprefix --lef ,$(HANDOFF_TOP_MACROS)) > $$@ 2>&1 || true
+endef
+
+# patched tops of releases 1.1 and 1.2
+HANDOFF_ECO := $(HANDOFF)/margaret_mfnr_saturated
+HANDOFF_VALID := $(HANDOFF)/margaret_mfnr_valid_reset
+$(eval $(call patched_top_views,margaret_mfnr_saturated,$(ECO)))
+$(eval $(call patched_top_views,margaret_mfnr_valid_reset,$(VALID_ECO)))
 
 # Reports of the project's checks on the routed levels
 # A report is kept whatever its verdict, and make handoff fails on any FAIL line in it.
@@ -161,20 +179,11 @@ $(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt: $(call han
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(call handoff_work,$(HANDOFF_ECO)/fanout_report.txt).stamp: handoff-inputs $(HANDOFF_TILE)/merge_tile.lef
-	$(call handoff_stamp,fanout,$(ECO)/final.def $(HANDOFF_TOP_MACROS) scripts/fanout.py scripts/netlist.py)
-
-$(HANDOFF_ECO)/fanout_report.txt: $(call handoff_work,$(HANDOFF_ECO)/fanout_report.txt).stamp
-	@mkdir -p $(@D)
-	@echo "handoff: $@"
-	@PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(ECO)/final.def \
-	  $(addprefix --lef ,$(HANDOFF_TOP_MACROS)) > $@ 2>&1 || true
-
 HANDOFF_REPORTS := $(HANDOFF_TILE)/stage_report.txt $(HANDOFF_TILE)/fanout_report.txt $(HANDOFF_TOP)/fanout_report.txt \
-	$(HANDOFF_ECO)/fanout_report.txt \
+	$(HANDOFF_ECO)/fanout_report.txt $(HANDOFF_VALID)/fanout_report.txt \
 	$(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt
 
-HANDOFF_LEVELS := merge_tile margaret_mfnr margaret_mfnr_saturated
+HANDOFF_LEVELS := merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
 	$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v .pg.v $(HANDOFF_MODES:%=.%.sdc) \
 	  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)))

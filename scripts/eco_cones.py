@@ -19,7 +19,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--register", action="append", required=True, help="pattern of a changed register")
+    parser.add_argument("--register", action="append", default=[], help="pattern of a changed register")
+    parser.add_argument("--port", action="append", default=[], help="output port whose driver changes")
     parser.add_argument("--prefix", required=True, help="put in front of each copied gate's own name")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -46,6 +47,8 @@ def main():
             driver[design.net(port)] = ("port", port)
 
     # pick the changed registers
+    if not arguments.register and not arguments.port:
+        sys.exit("eco cones: give at least one --register or --port")
     registers = []
     for pattern in arguments.register:
         matched = sorted(inst for inst, master in design.masters.items()
@@ -65,6 +68,15 @@ def main():
     for register in registers:
         for pin, net in data_pins(register):
             frontier.append(net)
+
+    # An output port is an end point as well: its cone starts at the gate that drives it
+    for port in arguments.port:
+        if design.ports.get(port) != "output":
+            sys.exit(f"eco cones: {port} is not an output port")
+        net = design.net(port)
+        if net not in driver or driver[net][0] == "port" or is_sequential(design.masters[driver[net][0]]):
+            sys.exit(f"eco cones: output {port} is not driven by a gate")
+        frontier.append(net)
     boundary = {}
     while frontier:
         net = frontier.pop()
@@ -113,7 +125,10 @@ def main():
             for pin, net in data_pins(register):
                 reference = boundary[net] if net in boundary else f"net {inner[net]}"
                 handle.write(f"connect {{{register}}} {pin} {reference}\n")
-    print(f"eco cones: {len(registers)} registers, {len(cone)} gates, {len(boundary)} start points, "
+        # ports on the net that drives them
+        for port in arguments.port:
+            handle.write(f"drive {{{port}}} net {inner[design.net(port)]}\n")
+    print(f"eco cones: {len(registers)} registers, {len(arguments.port)} ports, {len(cone)} gates, {len(boundary)} start points, "
           f"{len(inner)} inner nets, written to {arguments.out}")
 
 
