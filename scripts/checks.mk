@@ -16,18 +16,19 @@ define def_netlist
 	  || { echo "FAIL  netlist of $(1), see $(2).log"; exit 1; }
 endef
 
-.PHONY: checks check-slvt check-outline check-fanout check-latency check-xprop check-xprop-saturated check-scan check-scan-top check-scan-saturated check-flat-timing check-flat-timing-saturated \
-	check-models check-ports check-ports-saturated
+.PHONY: checks check-slvt check-outline check-fanout check-latency check-xprop check-scan check-scan-top check-flat-timing \
+	check-models check-ports
 
 checks: check-slvt check-outline check-fanout check-latency check-xprop check-scan check-ports
 
 # SLVT share of the synthesized and the latest layout netlist of each level,
-# and the routed layout of release 1.1's top once its ECO has run
+# and the routed layouts of the patched tops once their ECOs have run
 check-slvt:
 	@PYTHONPATH=scripts $(PYTHON) scripts/slvt_share.py merge_tile=$(TILE)/synth.v \
 	  $(addprefix merge_tile=,$(call latest_def,$(TILE))) margaret_mfnr=$(TOP)/synth.v \
 	  $(addprefix margaret_mfnr=,$(call latest_def,$(TOP))) \
-	  $(if $(wildcard $(ECO)/final.def),margaret_mfnr_saturated=$(ECO)/final.def)
+	  $(if $(wildcard $(ECO)/final.def),margaret_mfnr_saturated=$(ECO)/final.def) \
+	  $(if $(wildcard $(VALID_ECO)/final.def),margaret_mfnr_valid_reset=$(VALID_ECO)/final.def)
 
 # Starting utilization, aspect ratios and channels of the latest layouts
 check-outline:
@@ -91,11 +92,6 @@ check-xprop:
 	grep -q '^xprop: passed' $(XPROP_DIR)/sim.log || status=1; \
 	exit $$status
 
-# the same on the patched RTL and testbench of release 1.1
-check-xprop-saturated: $(ECO_SRC)/applied
-	@$(MAKE) --no-print-directory check-xprop XPROP_FILES="$(ECO_SIM_FILES)" XPROP_BENCH=$(ECO_SRC)/tests/xprop_tb.sv \
-	  XPROP_DIR=$(CHECKS_DIR)/xprop_saturated
-
 # Scan shift through every chain of the latest layouts
 $(CHECKS_DIR)/cells.v: scripts/liberty_models.py
 	@mkdir -p $(@D)
@@ -118,15 +114,6 @@ check-scan-top: $(CHECKS_DIR)/cells.v
 	  --top-netlist $(CHECKS_DIR)/netlists/margaret_mfnr_scan.v --top-chains $(TOP)/scan_chains.txt \
 	  --macro-models $(RTL_MACRO_MODELS) --out $(CHECKS_DIR)/scan/margaret_mfnr
 
-# Scan shift through the chains of the patched top of release 1.1
-check-scan-saturated: $(CHECKS_DIR)/cells.v
-	$(call def_netlist,$(CHECKS_TILE_DEF),$(CHECKS_DIR)/netlists/merge_tile_scan.v,)
-	$(call def_netlist,$(ECO)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_scan.v,$(CHECKS_TOP_LEFS))
-	@$(PYTHON) scripts/scan_shift.py --level margaret_mfnr --cells $< --jobs $(THREADS) \
-	  --tile-netlist $(CHECKS_DIR)/netlists/merge_tile_scan.v --tile-chains $(TILE)/scan_chains.txt \
-	  --top-netlist $(CHECKS_DIR)/netlists/margaret_mfnr_saturated_scan.v --top-chains $(ECO)/scan_chains.txt \
-	  --macro-models $(RTL_MACRO_MODELS) --out $(CHECKS_DIR)/scan/margaret_mfnr_saturated
-
 # Flat timing of the routed hierarchy at SS and FF, and of the tile alone
 # A sign-off run's netlist serves only while it is newer than the level's final DEF.
 final_netlist = $(firstword $(wildcard $(1)/final.v) $(shell test build/signoff/$(notdir $(1))/layout/final.v -nt $(1)/final.def \
@@ -148,24 +135,6 @@ check-flat-timing:
 	      $(STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$${scope}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|flat timing)' $(CHECKS_DIR)/flat/$${scope}_$$corner.log || status=1; \
 	  done; \
-	done; \
-	exit $$status
-
-# Flat timing of the patched top of release 1.1 with the tiles
-check-flat-timing-saturated:
-	@mkdir -p $(CHECKS_DIR)/flat_saturated
-	@test -f $(ECO)/final.def || { echo "FAIL  flat timing: the patched top is not routed, no $(ECO)/final.def"; exit 1; }
-	$(if $(call final_netlist,$(TILE)),,$(call def_netlist,$(TILE)/final.def,$(CHECKS_DIR)/netlists/merge_tile_final.v,))
-	$(call def_netlist,$(ECO)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_final.v,$(CHECKS_TOP_LEFS))
-	@status=0; \
-	for corner in SS FF; do \
-	  echo "flat timing: patched hierarchy at $$corner, log in $(CHECKS_DIR)/flat_saturated/hierarchy_$$corner.log"; \
-	  FLAT_CORNER=$$corner FLAT_SCOPE=hierarchy \
-	    FLAT_NETLIST_merge_tile=$(or $(call final_netlist,$(TILE)),$(CHECKS_DIR)/netlists/merge_tile_final.v) \
-	    FLAT_NETLIST_margaret_mfnr=$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_final.v \
-	    FLAT_SPEF_margaret_mfnr=$(ECO)/final.spef \
-	    $(STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_saturated/hierarchy_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|flat timing)' $(CHECKS_DIR)/flat_saturated/hierarchy_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
@@ -195,31 +164,9 @@ check-ports:
 	echo "ports: $$([ $$status -eq 0 ] && echo passed || echo failed), tables in $(CHECKS_DIR)/ports"; \
 	exit $$status
 
-# Port paths of the patched top of release 1.1 against the ISP's tree
-check-ports-saturated:
-	@mkdir -p $(CHECKS_DIR)/ports_saturated
-	@test -f $(ECO)/final.def || { echo "FAIL  ports: the patched top is not routed, no $(ECO)/final.def"; exit 1; }
-	$(if $(call final_netlist,$(TILE)),,$(call def_netlist,$(TILE)/final.def,$(CHECKS_DIR)/netlists/merge_tile_final.v,))
-	$(call def_netlist,$(ECO)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_final.v,$(CHECKS_TOP_LEFS))
-	@status=0; \
-	slow=; \
-	for corner in SS FF; do \
-	  log=$(CHECKS_DIR)/ports_saturated/$$corner.log; \
-	  echo "ports: patched top at $$corner, log in $$log"; \
-	  PORT_CORNER=$$corner PORT_LATENCY=$(PORT_LATENCY) PORT_SS_INSERTION=$$slow \
-	    PORT_NETLIST_merge_tile=$(or $(call final_netlist,$(TILE)),$(CHECKS_DIR)/netlists/merge_tile_final.v) \
-	    PORT_NETLIST_margaret_mfnr=$(CHECKS_DIR)/netlists/margaret_mfnr_saturated_final.v \
-	    PORT_SPEF_margaret_mfnr=$(ECO)/final.spef \
-	    $(STA) scripts/port_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|port timing: (mean|outside|at))' $$log || status=1; \
-	  slow=$$(sed -n 's/^port timing: mean insertion \([0-9.]*\) ps at SS .*/\1/p' $$log); \
-	done; \
-	echo "ports: patched top $$([ $$status -eq 0 ] && echo passed || echo failed), tables in $(CHECKS_DIR)/ports_saturated"; \
-	exit $$status
-
-# Timing models of the tile and both tops against their routed layouts at every corner
+# Timing models of the tile and the tops against their routed layouts at every corner
 MODEL_VIEWS ?= $(HANDOFF)
-MODEL_LEVELS ?= merge_tile margaret_mfnr margaret_mfnr_saturated
+MODEL_LEVELS ?= merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset
 MODEL_INPUTS = $(foreach level,$(MODEL_LEVELS),$(HANDOFF)/$(level)/$(level).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
 	  $(if $(filter $(HANDOFF),$(MODEL_VIEWS)),$(HANDOFF)/$(level)/$(level)_$(corner).lib)))
@@ -245,3 +192,78 @@ check-models: $(MODEL_INPUTS)
 	done; \
 	echo "models: $$([ $$status -eq 0 ] && echo passed || echo failed), tables in $(CHECKS_DIR)/models"; \
 	exit $$status
+
+# Checks of a patched top, given the target suffix, its level, its build
+# folder, its patched sources with their simulation files, and its name in logs
+define patched_checks
+.PHONY: check-xprop-$(1) check-scan-$(1) check-flat-timing-$(1) check-ports-$(1)
+
+# four-state run on the patched RTL and testbench
+check-xprop-$(1): $(4)/applied
+	@$$(MAKE) --no-print-directory check-xprop XPROP_FILES="$(5)" XPROP_BENCH=$(4)/tests/xprop_tb.sv \
+	  XPROP_DIR=$$(CHECKS_DIR)/xprop_$(1)
+
+# scan shift through the chains of the patched top
+check-scan-$(1): $$(CHECKS_DIR)/cells.v
+	$$(call def_netlist,$$(CHECKS_TILE_DEF),$$(CHECKS_DIR)/netlists/merge_tile_scan.v,)
+	$$(call def_netlist,$(3)/final.def,$$(CHECKS_DIR)/netlists/$(2)_scan.v,$$(CHECKS_TOP_LEFS))
+	@$$(PYTHON) scripts/scan_shift.py --level margaret_mfnr --cells $$< --jobs $$(THREADS) \
+	  --tile-netlist $$(CHECKS_DIR)/netlists/merge_tile_scan.v --tile-chains $$(TILE)/scan_chains.txt \
+	  --top-netlist $$(CHECKS_DIR)/netlists/$(2)_scan.v --top-chains $(3)/scan_chains.txt \
+	  --macro-models $$(RTL_MACRO_MODELS) --out $$(CHECKS_DIR)/scan/$(2)
+
+# flat timing of the patched top with the tiles
+check-flat-timing-$(1):
+	@mkdir -p $$(CHECKS_DIR)/flat_$(1)
+	@test -f $(3)/final.def || { echo "FAIL  flat timing: $(6) is not routed, no $(3)/final.def"; exit 1; }
+	$$(if $$(call final_netlist,$$(TILE)),,$$(call def_netlist,$$(TILE)/final.def,$$(CHECKS_DIR)/netlists/merge_tile_final.v,))
+	$$(call def_netlist,$(3)/final.def,$$(CHECKS_DIR)/netlists/$(2)_final.v,$$(CHECKS_TOP_LEFS))
+	@status=0; \
+	for corner in SS FF; do \
+	  echo "flat timing: patched hierarchy at $$$$corner, log in $$(CHECKS_DIR)/flat_$(1)/hierarchy_$$$$corner.log"; \
+	  FLAT_CORNER=$$$$corner FLAT_SCOPE=hierarchy \
+	    FLAT_NETLIST_merge_tile=$$(or $$(call final_netlist,$$(TILE)),$$(CHECKS_DIR)/netlists/merge_tile_final.v) \
+	    FLAT_NETLIST_margaret_mfnr=$$(CHECKS_DIR)/netlists/$(2)_final.v \
+	    FLAT_SPEF_margaret_mfnr=$(3)/final.spef \
+	    $$(STA) scripts/flat_timing.tcl > $$(CHECKS_DIR)/flat_$(1)/hierarchy_$$$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|flat timing)' $$(CHECKS_DIR)/flat_$(1)/hierarchy_$$$$corner.log || status=1; \
+	done; \
+	exit $$$$status
+
+# port paths of the patched top against the ISP's tree
+check-ports-$(1):
+	@mkdir -p $$(CHECKS_DIR)/ports_$(1)
+	@test -f $(3)/final.def || { echo "FAIL  ports: $(6) is not routed, no $(3)/final.def"; exit 1; }
+	$$(if $$(call final_netlist,$$(TILE)),,$$(call def_netlist,$$(TILE)/final.def,$$(CHECKS_DIR)/netlists/merge_tile_final.v,))
+	$$(call def_netlist,$(3)/final.def,$$(CHECKS_DIR)/netlists/$(2)_final.v,$$(CHECKS_TOP_LEFS))
+	@status=0; \
+	slow=; \
+	for corner in SS FF; do \
+	  log=$$(CHECKS_DIR)/ports_$(1)/$$$$corner.log; \
+	  echo "ports: $(6) at $$$$corner, log in $$$$log"; \
+	  PORT_CORNER=$$$$corner PORT_LATENCY=$$(PORT_LATENCY) PORT_SS_INSERTION=$$$$slow \
+	    PORT_NETLIST_merge_tile=$$(or $$(call final_netlist,$$(TILE)),$$(CHECKS_DIR)/netlists/merge_tile_final.v) \
+	    PORT_NETLIST_margaret_mfnr=$$(CHECKS_DIR)/netlists/$(2)_final.v \
+	    PORT_SPEF_margaret_mfnr=$(3)/final.spef \
+	    $$(STA) scripts/port_timing.tcl > $$$$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|port timing: (mean|outside|at))' $$$$log || status=1; \
+	  slow=$$$$(sed -n 's/^port timing: mean insertion \([0-9.]*\) ps at SS .*/\1/p' $$$$log); \
+	done; \
+	echo "ports: $(6) $$$$([ $$$$status -eq 0 ] && echo passed || echo failed), tables in $$(CHECKS_DIR)/ports_$(1)"; \
+	exit $$$$status
+endef
+
+$(eval $(call patched_checks,saturated,margaret_mfnr_saturated,$(ECO),$(ECO_SRC),$(ECO_SIM_FILES),the patched top))
+$(eval $(call patched_checks,valid,margaret_mfnr_valid_reset,$(VALID_ECO),$(VALID_SRC),$(VALID_SIM_FILES),release 1.2's top))
+
+# Count the cells that overlap the repeater channels of a routed top, which
+# are meant for the planned repeaters and column buffers alone
+CHANNEL_LEVEL_DIR ?= $(VALID_ECO)
+
+count-channel-cells:
+	@mkdir -p $(CHECKS_DIR)
+	@CHANNEL_DEF=$(CHANNEL_LEVEL_DIR)/final.def MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/channel_cells.tcl \
+	  > $(CHECKS_DIR)/channel_cells.log 2>&1 || { grep -E '^FAIL|Error' $(CHECKS_DIR)/channel_cells.log; exit 1; }
+	@grep -E '^channel cell' $(CHECKS_DIR)/channel_cells.log
+
+.PHONY: count-channel-cells

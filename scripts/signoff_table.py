@@ -96,8 +96,9 @@ def main():
         fail(f"cannot read the commit: {error}")
     source = commit + (" with uncommitted changes" if dirty else "")
 
-    lines = ["Sign-off table", "==============", "",
-             f"Written by ``scripts/signoff_table.py`` from the reports of ``make signoff`` at {source}.", ""]
+    title = f"Sign-off table at commit {source}"
+    lines = [title, "=" * len(title), "",
+             "Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.", ""]
     lines += table(["figure"] + list(levels),
                    [["verdict"] + [reports[level]["verdict"] for level in levels]]
                    + [[name] + [figure(reports[level], key, form) for level in levels] for name, key, form in FIGURES])
