@@ -8,8 +8,10 @@ VALID_ECO := build/margaret_mfnr_valid_reset
 VALID_SRC := build/eco_valid_reset/src
 
 include tools/tools.mk
+include tools/valid_cases.mk
 include eco/eco.mk
 include eco_valid_reset/eco.mk
+include eco_valid_reset/cases.mk
 
 THREADS ?= 8
 TILE := build/merge_tile
@@ -147,7 +149,8 @@ check: $(CHECK_STEPS)
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop check-xprop-saturated check-xprop-valid \
 	check-scan check-scan-valid check-flat-timing check-flat-timing-saturated check-flat-timing-valid stage-report-final \
-	check-models check-ports check-ports-saturated check-ports-valid
+	check-models check-ports check-ports-saturated check-ports-valid valid-cases-on-valid-netlist valid-cases-on-saturated \
+	valid-cases-on-saturated-netlist
 OLDER_FUNCTION := model-tests-saturated function-top function-saturated
 signoff:
 	@mkdir -p build/checks

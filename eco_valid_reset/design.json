@@ -54,8 +54,7 @@
       "+test=directed",
       "+test=commit_sweep +seed=17",
       "+test=scan +seed=19",
-      "+test=saturated +seed=23",
-      "+test=valid_reset +seed=29"
+      "+test=saturated +seed=23"
     ]
   },
   "spec": "doc/plan.rst",
