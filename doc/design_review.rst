@@ -253,3 +253,38 @@ sign-off configuration.
      - the layout's ECO stage, ``make check-scan-saturated``, and
        ``saturated`` (reads with no commit in progress, after
        ``apb_rst_n``)
+   * - DR-19
+     - The gate of ``merged_tvalid`` needs the synchronized pixel reset,
+       whose synchronizer stands about 340 um west of the east pins. A
+       register tied to the synchronizer's own net would hang about 59 fF
+       and 11 kOhm of wire on it and be placed over the tile array.
+     - serious
+     - The gate takes ``u_backend.u_coarse.port_reset_q``, which stands
+       on the east band and falls at the first reset edge. Its new wire
+       of about 40 um needs no repeater.
+     - the patch stage's slew and load report of every new and changed
+       net, the electrical check of release 1.2's sign-off, and each new
+       cell's distance from its first place (``runs/r17_valid_reset_eco.rst``)
+   * - DR-20
+     - Gating the output FIFO's pop and the drain's credit with the new
+       valid copies the tightest input path, ``merged_tready`` to the
+       drain, at synthesized sizes, for no change at the port.
+     - serious
+     - Only the port's ``merged_tvalid`` and the saturation flag's
+       quad-taken term take the gated valid. The FIFO and the drain keep
+       the ungated handshake, and quads loaded after the first reset edge
+       are dropped (*MARGARET-MFNR interface*, section *Ports*).
+     - release 1.2's sign-off (setup at SS on the ``merged_tready`` paths),
+       the ECO's ``cells_added`` goal, and ``valid_reset`` (a quad at a rail
+       in the output register at the second reset edge, with ``STATUS``
+       read during and after the reset)
+   * - DR-21
+     - Release 1.1's cone tool walks back only from register data pins,
+       so a gate that must drive ``merged_tvalid`` belongs to no cone and
+       the port keeps its old driver.
+     - minor
+     - The cone tool takes an output port as an end point, and the patch
+       stage moves the first cell of the port's buffer chain onto the new
+       gate's net.
+     - the ``equiv`` check of release 1.2's sign-off and ``valid_reset`` on
+       the RTL and on the netlist (the sign-off's ``bench`` and ``gatesim``)

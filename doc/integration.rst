@@ -333,13 +333,16 @@ Later, the two resets are independent:
    * - reset
      - effect
    * - ``rst_pix_n`` alone
-     - Every ``tready`` falls at the first ``clk_pix`` edge after assertion.
-       After release the block asks for the committed set and takes each
-       stream again from its next ``tuser[0]``, dropping the beats before
-       it. Accumulators and replay buffers are not cleared.
+     - Every ``tready`` and, from release 1.2 on, ``merged_tvalid`` fall at
+       the first ``clk_pix`` edge after assertion. A merged quad that was
+       waiting at the port is dropped. After release the block asks for
+       the committed set and takes each stream again from its next
+       ``tuser[0]``, dropping the beats before it. Accumulators and replay
+       buffers are not cleared.
    * - ``apb_rst_n`` alone
      - The registers read their reset values and ``STATUS.VALID`` clears.
-       Merging goes on with the settings that the pixel side holds.
+       Merging goes on with the settings that the pixel side holds, and a
+       merged quad at the port stays offered.
 
 After ``apb_rst_n`` you must write and commit a new set before the next
 ``rst_pix_n``. Otherwise every ``tready`` stays low after that pixel reset
@@ -715,3 +718,27 @@ merged stream, by the new loads and reroutes; check them with your own
 timing rather than reusing release 1.0.1's numbers. The tile's views are
 unchanged.
 
+
+Release 1.2
+-----------
+
+In release 1.2 ``merged_tvalid`` falls at the first ``clk_pix`` edge after
+``rst_pix_n`` is asserted, the edge at which every ``tready`` falls, and
+stays low through the reset and until a quad follows it. Your sink
+therefore sees no quad from the second reset edge on, and a quad that was
+waiting at the port when the reset came is dropped, as is every quad that
+the block had queued. Releases 1.0 and 1.1 keep ``merged_tvalid`` high for
+up to three edges of a pixel reset, and a sink that takes a quad there
+gets a stale one (*MARGARET-MFNR interface*, section Ports).
+``STATUS.SATURATED`` counts only the quads that the port offered and your
+sink took. ``apb_rst_n`` alone does not touch the merged stream.
+
+The change is a functional ECO on release 1.1's routed top, so the pins,
+their order, the outline and the place of every cell are release 1.1's, but
+for the 19 gates of the saturation flag's old cone that the ECO removed
+(``runs/r17_valid_reset_eco.rst``). ``merged_tvalid`` now leaves through a
+gate ahead of its hold cell and pin buffer, so its clock-to-output grows
+at every corner. The abstract ``margaret_mfnr_valid_reset.lef`` is the
+same as release 1.1's. Take the arcs of the merged stream from
+``margaret_mfnr_valid_reset_<corner>.lib`` rather than from an earlier
+release's model.

@@ -8,15 +8,20 @@ registers. Number formats and arithmetic are in the specification
 Ports
 -----
 
-Every port is registered just inside its pin. Each ``tready`` is also
-gated by a register of the synchronized pixel reset, so it falls at the
-first ``clk_pix`` edge after ``rst_pix_n`` is asserted. ``merged_tvalid``
-is not gated so: the output register takes the pixel reset through the
-reset's three-stage distribution pipeline, so for the first three
-``clk_pix`` edges after ``rst_pix_n`` falls it works on, and a quad may
-still be offered and taken there; from the fourth edge ``merged_tvalid``
-is low until a quad follows the reset. ``apb_pready`` is gated by the APB
-domain's synchronized reset.
+Every port is registered just inside its pin. Each ``tready`` and, from
+release 1.2 on, ``merged_tvalid`` are also gated by a register of the
+synchronized pixel reset, so they fall at the first ``clk_pix`` edge after
+``rst_pix_n`` is asserted. ``merged_tvalid`` stays low through the reset
+and until a quad follows it. ``apb_pready`` is gated by the APB domain's
+synchronized reset, and ``apb_rst_n`` does not touch the output stream.
+
+The output register itself takes the pixel reset through the reset's
+three-stage distribution pipeline, so it works on for the first three
+``clk_pix`` edges after ``rst_pix_n`` falls and is cleared at the fourth.
+A quad that is in the output register at the first reset edge, or is
+loaded into it after that edge, is not offered and is dropped. In releases
+1.0 and 1.1 ``merged_tvalid`` is not gated: for those three edges a quad
+can still be offered and taken, and from the fourth edge the port is low.
 
 .. list-table::
    :header-rows: 1
@@ -413,6 +418,20 @@ Where requests meet
        a quad. A read in the first ``apb_clk`` cycle after a reset of
        that length can still return the old value. The flag stays 0 until
        the first quad of the burst at which the pixel side resumes.
+   * - ``rst_pix_n`` with a quad at the port, held by ``merged_tready``
+       low or streaming
+     - ``merged_tvalid`` falls at the first reset edge whatever
+       ``merged_tready`` does, so no quad is taken from the second reset
+       edge on. The quad at the port and every quad loaded after the
+       first edge are dropped (release 1.2; releases 1.0 and 1.1 offer
+       them for three edges, see *Ports*).
+   * - ``rst_pix_n`` with a quad at a rail in the output register
+     - the quad is not offered, so it does not set the flag (release
+       1.2). ``SATURATED`` keeps the value of the quads taken before the
+       reset until the reset clears the flag.
+   * - ``apb_rst_n`` alone with a quad at the port
+     - the quad stays offered and unchanged, and is taken when
+       ``merged_tready`` rises
    * - ``apb_rst_n`` alone
      - leaves the flag as it is, but clears the synchronizer with the
        register block. A read that completes within three ``apb_clk``
@@ -433,15 +452,35 @@ once the reference stream has resynchronized, so both resume at the same
 burst. The DMA must therefore send no coarse data of a burst after the next
 burst's first reference quad, which holds in normal operation because a
 burst's coarse data is read while its own tiles are admitted. The first
-merged quad after the reset belongs to that burst.
+merged quad after the reset belongs to that burst, and no quad of the
+burst that the reset broke leaves after the first reset edge.
 
 After ``apb_rst_n``, registers read their reset values, ``VALID`` is clear,
 and the pixel side keeps merging with the set it holds. If ``rst_pix_n``
 follows before a new commit, every ``tready`` stays low until the next
 commit.
 
-In release 1.1, reads during ``rst_pix_n`` complete normally and return
+In releases 1.1 and 1.2, reads during ``rst_pix_n`` complete normally and return
 ``STATUS.SATURATED`` as 0 once the cleared flag has crossed. No read
 completes during ``apb_rst_n``, and after it ``SATURATED`` reads 0 for
 three ``apb_clk`` cycles although the flag keeps its value (*Where
 requests meet*).
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change at the ports and registers
+   * - 1.0
+     - the first release
+   * - 1.0.1
+     - none; the port paths' hold at the fast corner is mended
+   * - 1.1
+     - ``STATUS.SATURATED``
+   * - 1.2
+     - ``merged_tvalid`` falls at the first ``clk_pix`` edge of a pixel
+       reset, and a quad that the port did not offer never sets
+       ``STATUS.SATURATED``

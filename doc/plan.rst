@@ -620,6 +620,45 @@ chain's lockup latch, with an inverter after the flag to keep the chain's
 polarity: 975 top flops in place of 972. The place figures are those of
 the patched layout in ``runs/r16_saturated_eco.rst``.
 
+Release 1.2 patch
+-----------------
+
+Release 1.2 gates ``merged_tvalid`` at the port as a functional ECO on
+release 1.1's routed top, after its patch and before fill. An AXI4-Stream
+source must hold TVALID low while its reset is asserted (*AMBA AXI4-Stream
+Protocol Specification*, section Reset), and the output register follows
+the pixel reset only at the fourth edge. The gate is a NOR of the output
+register's inverted valid and the inverted output of
+``u_backend.u_coarse.port_reset_q``, the coarse port's register of the
+synchronized reset, which already stands on the east band and falls at the
+first edge as every ``tready`` does. The reset synchronizer itself stands
+at the spine's west end, about 340 um away, so it is not tapped. The output
+FIFO and the drain keep the ungated handshake, which the reset clears at
+the fourth edge. The saturation flag's quad-taken term reads the gated
+valid, so its cone is copied again from the patched synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - place
+   * - the gate (``valid_10189_``, ``NOR2x1``)
+     - east band, x 412.3 um, y 91.3 um, between ``port_reset_q`` at
+       x 390.7 um, y 71.8 um and the port's hold cell and pin buffer at
+       x 435.7 um, y 89.6 um
+   * - the flag's new compare and hold gates (14)
+     - east band, x 410 to 434 um, y 100 to 128 um, with the output FIFO's
+       data registers
+   * - two reset buffers of the flag (``BUFx16f``, ``BUFx4``)
+     - x 393 to 395 um, y 114 to 115 um
+
+The gate drives the port through the chain that release 1.0.1's timing
+ECO left at the pin, a hold delay cell and the pin buffer, so the port's
+hold delay stays. The new wire from ``port_reset_q`` is about 40 um long
+and needs no repeater (133 ps slew at SS against 320 ps). No register is
+added, so the scan chains are release 1.1's. The place figures are those
+of the patched layout in ``runs/r17_valid_reset_eco.rst``.
+
 RTL freeze
 ----------
 
