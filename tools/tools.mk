@@ -202,3 +202,41 @@ $(VALID_ECO)/synth.v: $(VALID_ECO)/synth.stamp
 	@echo "synthesis: margaret_mfnr with release 1.2's patch, log in $(@D)/synth.log"
 	@$(VALID_SYNTH) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E '^synth:|FLOW-040|PROOF-001' $(@D)/synth.log
+
+# A mutant of the tile inside a harness of tests/mutant_harness.sv, for a
+# survivor that shows only under inputs that the top never gives
+# The harness holds scan_en low itself. Mode reset starts both designs from
+# the harness's own reset, held for the five cycles that reach the tile.
+MUTANT_HARNESS ?= tile_scheduled
+MUTANT_HARNESS_DIR = build/mutants/$(MUTANT)_$(MUTANT_HARNESS)_eqcheck
+HARNESS_TOP_FILES := rtl/top/reset_pipeline.sv rtl/top/tile_scheduler.sv rtl/top/broadcast_source.sv rtl/top/column_hop.sv
+HARNESS_REF_ARGS = ref --top $(MUTANT_HARNESS) --lib $(SEQ_RVT_LIB) --ignore-assertions
+
+define harness_job
+	sed -e "s|@GOLDEN@|$(2)|" -e "s|@LIBERTY@|$(SEQ_RVT_LIB)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@TOP@|$(MUTANT_HARNESS)|" \
+	    -e "s|@WALL@|$(MUTANT_WALL_S)|" -e "s|@NAME@|$(1)|" tools/mutant_harness.job.in > $(MUTANT_HARNESS_DIR)/$(1).yaml
+endef
+
+equiv-mutant-harness:
+	@rm -rf $(MUTANT_HARNESS_DIR)
+	@mkdir -p $(MUTANT_HARNESS_DIR)/in
+	$(PYTHON) scripts/mutate_rtl.py $(MUTANT) --out $(MUTANT_HARNESS_DIR)/rtl $(TILE_SYNTH_FILES)
+	@echo "equivalence: references of $(MUTANT_HARNESS) with the tile and with mutant $(MUTANT)"
+	@$(SYNTH) $(HARNESS_REF_ARGS) -o $(MUTANT_HARNESS_DIR)/in/harness.v $(TILE_SYNTH_FILES) $(HARNESS_TOP_FILES) \
+	    tests/mutant_harness.sv 2> $(MUTANT_HARNESS_DIR)/harness_ref.log || { cat $(MUTANT_HARNESS_DIR)/harness_ref.log; exit 1; }
+	@$(SYNTH) $(HARNESS_REF_ARGS) -o $(MUTANT_HARNESS_DIR)/in/mutant.v \
+	    $(addprefix $(MUTANT_HARNESS_DIR)/rtl/,$(notdir $(TILE_SYNTH_FILES))) $(HARNESS_TOP_FILES) tests/mutant_harness.sv \
+	    2> $(MUTANT_HARNESS_DIR)/mutant_ref.log || { cat $(MUTANT_HARNESS_DIR)/mutant_ref.log; exit 1; }
+	yosys -q -p "read_liberty -lib $(SEQ_RVT_LIB); read_verilog -icells $(MUTANT_HARNESS_DIR)/in/harness.v; \
+	    hierarchy -top $(MUTANT_HARNESS); techmap; opt_expr -mux_undef; setundef -zero; opt_clean; \
+	    write_verilog -noexpr -noattr $(MUTANT_HARNESS_DIR)/in/harness_gates.v"
+	@$(call harness_job,lowering,in/harness.v)
+	@$(call harness_job,mutant,in/mutant.v)
+	@echo "equivalence: the harness's gates against its reference, log in $(MUTANT_HARNESS_DIR)/lowering.log"
+	@cd $$(realpath $(MUTANT_HARNESS_DIR)) && $(EQUIV) --config lowering.yaml > lowering.out 2>&1; \
+	    status=$$?; grep -E 'Verdict' lowering.out; exit $$status
+	@echo "equivalence: mutant $(MUTANT) in $(MUTANT_HARNESS) against the harness's gates, log in $(MUTANT_HARNESS_DIR)/mutant.log"
+	@cd $$(realpath $(MUTANT_HARNESS_DIR)) && $(EQUIV) --config mutant.yaml > mutant.out 2>&1; \
+	    status=$$?; grep -E 'Verdict' mutant.out; exit $$status
+
+.PHONY: equiv-mutant-harness
