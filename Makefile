@@ -12,6 +12,7 @@ include tools/valid_cases.mk
 include eco/eco.mk
 include eco_valid_reset/eco.mk
 include eco_valid_reset/cases.mk
+include scripts/mutants.mk
 
 THREADS ?= 8
 TILE := build/merge_tile

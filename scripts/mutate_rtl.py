@@ -29,6 +29,33 @@ MUTATIONS = {
         "    .enable      (live_end | ~rst_n_q),\n",
         "    .enable      (live_end | 1'b0),\n",
         "the reset term of the noise registers' gate enable stuck at 0 (merge_tile.sv:114)"),
+    "replay_count_reset": (
+        "merge_pipeline.sv",
+        "      replay_count_q <= '0;\n",
+        "      if (replay_valid) begin\n"
+        "        replay_count_q <= replay_first ? 6'd1 : replay_count_q + 6'd1;\n"
+        "      end\n",
+        "the replay quad counter kept through a reset (merge_pipeline.sv:69)"),
+    "weight_gate_reset": (
+        "weight_unit.sv",
+        "        .enable      (write_even[k] | ~rst_n),\n",
+        "        .enable      (write_even[k] | (UNIT == 0 ? 1'b0 : ~rst_n)),\n",
+        "the reset term of channel 0's even weight gate enable stuck at 0 in weight unit 0 (weight_unit.sv:200)"),
+    "positive_saturation": (
+        "merge_pipeline.sv",
+        "      if (!scaled[c][17] && (scaled[c][16:15] != 2'b00)) begin\n",
+        "      if (!(c == 3 ? 1'b1 : scaled[c][17]) && (scaled[c][16:15] != 2'b00)) begin\n",
+        "the positive saturation of channel 3's merged value never taken (merge_pipeline.sv:217)"),
+    "tag_valid_reset": (
+        "merge_backend.sv",
+        "        tag_q[stage] <= '0;\n",
+        "        tag_q[stage] <= stage == 5 ? TAG_WIDTH'(1) : '0;\n",
+        "the valid bit of the back end's tag stage 5 reset to 1 (merge_backend.sv:110)"),
+    "valid_gate_open": (
+        "merge_backend.sv",
+        "  assign merged_tvalid = drain_tvalid & port_open;\n",
+        "  assign merged_tvalid = drain_tvalid & 1'b1;\n",
+        "release 1.2's gate of merged_tvalid held open (merge_backend.sv:282 of release 1.2)"),
 }
 
 
