@@ -2,9 +2,83 @@ MARGARET-MFNR release notes
 ===========================
 
 MARGARET-MFNR, the Laplacian-pyramid multi-frame merge of the camera ISP, is
-handed off as one hard block on ASAP7. Release 1.1 adds a read-only flag
+handed off as one hard block on ASAP7. Release 1.2 drops ``merged_tvalid``
+at the first clock edge of a pixel reset; release 1.1 adds a read-only flag
 for clamped output; release 1.0.1 closes the port paths against the ISP's
-clock tree. Both keep release 1.0's function, tile and outline.
+clock tree. All keep release 1.0's tile and outline.
+
+Release 1.2
+-----------
+
+Hand-off commit: @REL@, which holds run H's record.
+
+``merged_tvalid`` falls at the first ``clk_pix`` edge after ``rst_pix_n``
+is asserted, the edge at which every ``tready`` falls, and stays low until
+a quad follows the reset, as an AXI4-Stream source must (*AMBA AXI4-Stream
+Protocol Specification*, section Reset). Releases 1.0 to 1.1 could offer a
+quad for up to three edges of a pixel reset. The quads that the port did
+not offer are dropped, and ``STATUS.SATURATED`` counts only the quads that
+the port offered and the sink took (*MARGARET-MFNR interface*, sections
+Ports and Where requests meet). Nothing else changes at the ports or
+registers.
+
+It was made as a functional ECO on release 1.1's routed top: the RTL and
+testbench changes are patches in ``eco_valid_reset/``, and
+``flow/top/valid_reset_patch.tcl`` gates the port with the coarse port's
+reset register on the east band, moves the port's hold cell and pin buffer
+onto the gate, copies the saturation flag's changed cone, places the 17
+new cells in free sites with every other cell held, sweeps 19 gates of the
+old cone and routes 53 nets again (``runs/r17_valid_reset_eco.rst``). Its
+top is ``margaret_mfnr_valid_reset`` in ``build/handoff/`` and ``views/``;
+the cell is still ``margaret_mfnr``, and its abstract is release 1.1's.
+
+The new testbench cases put a quad at the port at each of a pixel reset's
+first three edges, streaming and held, and a quad at a rail in the output
+register at the second edge with ``STATUS`` read during and after the
+reset. They fail on release 1.1's RTL and netlist and pass on release
+1.2's.
+
+Run H, ``make signoff`` in a fresh clone of commit 8d44087, signs off the
+tile and release 1.2's top (SIGNOFF PASS), and the release run at commit
+@REL@ passes both (*Release verdicts of release 1.2*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1's top (run G)
+     - release 1.2's top (run H)
+   * - setup, worst corner
+     - +57.8 ps
+     - +57.7 ps
+   * - hold, worst corner
+     - +12.2 ps
+     - +12.2 ps
+   * - SS setup of ``merged_tready`` into the drain (``make check-ports``)
+     - +19.9 ps
+     - +17.9 ps
+   * - power
+     - 226.89 mW
+     - 226.89 mW
+   * - static IR drop
+     - 1.20%
+     - 1.20%
+   * - placed cells
+     - 70,360
+     - 70,358 (17 added, 19 removed, none moved or resized)
+   * - nets rerouted (sign-off ``frozen``)
+     - 632 (goal: at most 700)
+     - 73 (goal: at most 80)
+   * - line and branch coverage
+     - 98.9% / 97.3%
+     - 98.9% / 97.3%
+
+Open at release 1.2: the SS timing model of its top reads
+``apb_pready``'s early clock-to-output 30.3 ps earlier than the routed top,
+the same arc and cause as release 1.1's (row ``check_models`` of
+``signoff/pending``); DRC windows that no seed has drawn (the windows that
+hold the new cells were all drawn on this layout, ``runs/drc_seeds.rst``);
+and the mutation survivors listed in the README.
 
 Release 1.1
 -----------

@@ -209,3 +209,22 @@ commit a81614a). ``release_1.0.txt`` holds the verdicts of both levels under
 ``signoff run --release`` at commit 53cc507, ``handoff_reports.txt`` the
 verdicts of the reports that ``make handoff`` wrote in run F, and
 ``drc_seeds.rst`` the further draws of DRC windows.
+
+Later records: ``r14_port_paths.rst`` times the port paths against the
+ISP's 595 ps tree and mends their hold at FF (release 1.0.1);
+``r15_model_arc.rst`` traces the SS timing model's ``apb_pready`` arc;
+``r16_saturated_eco.rst`` is release 1.1's functional ECO and run G, the
+build of commit 1e1eafa from an empty ``build/`` whose whole runs sign off
+the tile and the tops of releases 1.0.1 and 1.1; ``r17_valid_reset_eco.rst``
+is release 1.2's functional ECO; ``r18_survivors.rst`` gives the test or
+proof of each mutation survivor.
+
+Run H is ``make signoff`` in a fresh clone of commit 8d44087, from an empty
+``build/`` on 8 threads. ``signoff_merge_tile.txt`` and
+``signoff_margaret_mfnr_valid_reset.txt`` are excerpts of its two whole
+runs, ``signoff_margaret_mfnr_saturated.txt`` of release 1.1's top signed
+off again in the same build, ``signoff_table.rst`` the table that it wrote,
+and ``signoff.csv`` its record. ``release_1.2.txt`` holds the verdicts of
+the tile and release 1.2's top under ``signoff run --release`` at the
+release commit. The excerpts of runs F and G are in the history of these
+files.

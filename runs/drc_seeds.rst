@@ -204,3 +204,63 @@ probed seeds that were not run, and 81 by none of the 79 seeds probed.
 The last seeds run added 11 to 13 windows each, so drawing all of them
 would take many more runs of about 40 minutes each. This item stays open.
 
+
+Seeds on release 1.2's layout
+-----------------------------
+
+Release 1.2's ECO adds 17 cells. By their places in the final DEF (sha256
+85e2326e9412055d...), they stand in 9 windows: 437, 481, 482, 483, 523, 526,
+527, 569 and 570, counted from the south-west corner row by row, 44 to a
+row. The default draw of the whole sign-off run takes 482, 483 and 527. The
+probes of seeds 22 to 100 named the rest but window 437, so seeds from 101
+on were probed until one drew it (102). The runs below, each ``signoff run
+signoff/margaret_mfnr_valid_reset.toml --only drc --seed N -j 3`` with its
+own ``--out``, draw every one of the 9 windows on this layout. Seeds 33, 77
+and 70 ran side by side, seed 102 beside them from its start and alone at
+its end. Each run's largest process peaked at 4.8 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows with new cells
+     - judged markers
+     - stock markers
+     - time
+   * - default (whole run)
+     - 482, 483, 527
+     - 0
+     - 107,317
+     - 
+   * - 33
+     - 481, 482, 523, 526
+     - 0
+     - 106,145
+     - 2,585 s
+   * - 77
+     - 482, 483, 523, 569
+     - 0
+     - 109,196
+     - 2,587 s
+   * - 70
+     - 482, 483, 570
+     - 0
+     - 110,835
+     - 2,601 s
+   * - 102
+     - 437, 482, 483, 523
+     - 0
+     - 110,441
+     - 2,420 s
+
+Every run passed. The five runs draw 459 windows of release 1.2's layout.
+Over every layout, the 25 runs so far (those above and the 20 before) have
+drawn 742 of the 968 windows; 226 are still undrawn, 224 of them west of
+window column 36. The windows of a run are told apart by the middle of
+their shapes, taken as the medians of each layer's extent (a probe outside
+the project). Applied again to the 13 whole runs on release 1.0.1's
+layout, it gives the same windows as before. For two probed seeds (70 and
+77) it gives one window other than the earlier probe did, so the windows
+that a probe names for a seed that was not run can be off by one. The
+count of draws of each window was not kept for these runs. This item stays
+open.

@@ -27,6 +27,20 @@ margaret_mfnr_saturated,setup_slack_ns,0.057815
 margaret_mfnr_saturated,synth_cells,46849
 margaret_mfnr_saturated,timed_endpoints,72358
 margaret_mfnr_saturated,wire_length_um,934119
+margaret_mfnr_valid_reset,bench_quads_per_kcycle,1000
+margaret_mfnr_valid_reset,cell_area_um2,11501.3
+margaret_mfnr_valid_reset,core_area_um2,94435
+margaret_mfnr_valid_reset,die_area_um2,95942.9
+margaret_mfnr_valid_reset,excepted_endpoints,12359
+margaret_mfnr_valid_reset,exceptions,18
+margaret_mfnr_valid_reset,hold_slack_ns,0.012175
+margaret_mfnr_valid_reset,max_delays_ns,14.952
+margaret_mfnr_valid_reset,period_ns,0.952
+margaret_mfnr_valid_reset,power_mw,226.888
+margaret_mfnr_valid_reset,setup_slack_ns,0.057746
+margaret_mfnr_valid_reset,synth_cells,46525
+margaret_mfnr_valid_reset,timed_endpoints,72358
+margaret_mfnr_valid_reset,wire_length_um,934213
 merge_tile,bench_quads_per_kcycle,1000
 merge_tile,cell_area_um2,3560.8
 merge_tile,core_area_um2,5878.66

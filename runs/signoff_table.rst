@@ -1,74 +1,55 @@
-Sign-off table
-==============
+Sign-off table at commit 8d44087 with uncommitted changes
+=========================================================
 
-Written by ``scripts/signoff_table.py`` from the reports of ``make signoff`` at 96fa5a6 with uncommitted changes.
-The run is run G: the build of commit 1e1eafa from an empty ``build/`` and
-the whole sign-off runs of the three levels, on 8 threads, then the project
-checks as ``make signoff`` runs them, at commit 96fa5a6 on that build (the
-commits between change no input of a build stage).
+Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - merge_tile
-     - margaret_mfnr
-     - margaret_mfnr_saturated
+     - margaret_mfnr_valid_reset
    * - verdict
-     - PASS
      - PASS
      - PASS
    * - die area (um2)
      - 6,259
      - 95,943
-     - 95,943
    * - cells placed
      - 25,572
-     - 70,152
-     - 70,360
+     - 70,358
    * - utilization (%)
      - 61.1
      - 69.7
-     - 69.7
    * - setup, func SS (ps)
      - +16.9
-     - +57.8
-     - +57.8
+     - +57.7
    * - hold, func FF (ps)
      - +7.7
      - +12.2
-     - +12.2
    * - setup, shift SS (ps)
      - +3169.2
-     - +3979.2
      - +3830.2
    * - hold, shift FF (ps)
      - +7.7
      - +12.2
-     - +12.2
    * - router violations
-     - 0
      - 0
      - 0
    * - DRC violations
      - 0
      - 0
-     - 0
    * - power (mW)
      - 7.50
-     - 226.96
      - 226.89
    * - IR drop (%)
      - 0.19
      - 1.20
-     - 1.20
    * - line coverage (%)
      - 98.7
      - 98.9
-     - 98.9
    * - branch coverage (%)
      - 96.8
-     - 97.3
      - 97.3
 
 Checks of the sign-off command
@@ -79,142 +60,107 @@ Checks of the sign-off command
 
    * - check
      - merge_tile
-     - margaret_mfnr
-     - margaret_mfnr_saturated
+     - margaret_mfnr_valid_reset
    * - lock
-     - pass
-     - pass
-     - pass
+     - n/a
+     - n/a
    * - design
-     - pass
      - pass
      - pass
    * - bench
      - pass
      - pass
-     - pass
    * - coverage
-     - pass
      - pass
      - pass
    * - mutants
      - pass
      - pass
-     - pass
    * - gatesim
-     - pass
      - pass
      - pass
    * - size
      - pass
      - pass
-     - pass
    * - equiv
-     - pass
      - pass
      - pass
    * - rtl
      - pass
      - pass
-     - pass
    * - structure
-     - pass
      - pass
      - pass
    * - crossings
      - pass
      - pass
-     - pass
    * - frozen
-     - n/a
      - n/a
      - pass
    * - placement
      - pass
      - pass
-     - pass
    * - macros
      - n/a
      - pass
-     - pass
    * - grid
-     - pass
      - pass
      - pass
    * - routing
      - pass
      - pass
-     - pass
    * - antenna
-     - n/a
      - n/a
      - n/a
    * - power
      - pass
      - pass
-     - pass
    * - ir
-     - pass
      - pass
      - pass
    * - drc
      - pass
      - pass
-     - pass
    * - lvs
-     - pass
      - pass
      - pass
    * - corners
      - pass
      - pass
-     - pass
    * - parasitics
-     - pass
      - pass
      - pass
    * - slack
      - pass
      - pass
-     - pass
    * - clocks
-     - pass
      - pass
      - pass
    * - electrical
      - pass
      - pass
-     - pass
    * - sdc
-     - pass
      - pass
      - pass
    * - constrained
      - pass
      - pass
-     - pass
    * - exceptions
-     - pass
      - pass
      - pass
    * - rebuilt
      - pass
      - pass
-     - pass
    * - levels
      - n/a
      - pass
-     - pass
    * - goals
-     - pass
      - pass
      - pass
    * - faults
      - n/a
      - n/a
-     - n/a
    * - record
-     - n/a
      - n/a
      - n/a
 
@@ -235,6 +181,8 @@ Project checks
    * - margaret_mfnr  build/margaret_mfnr/final.def: 6867 of 70152 cells SLVT, 9.8% (limit 25%)
      - PASS
    * - margaret_mfnr_saturated build/margaret_mfnr_saturated/final.def: 6869 of 70360 cells SLVT, 9.8% (limit 25%)
+     - PASS
+   * - margaret_mfnr_valid_reset build/margaret_mfnr_valid_reset/final.def: 6869 of 70358 cells SLVT, 9.8% (limit 25%)
      - PASS
    * - starting utilization         57.4% of a 5878.7 um2 core in scan.def, target 58% within 1 point
      - PASS
@@ -311,6 +259,42 @@ Project checks
    * - apb_pready known in all 101 apb_clk cycles after reset
      - PASS
    * - apb_pslverr known in all 101 apb_clk cycles after reset
+     - PASS
+   * - alt7_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - alt6_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - alt5_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - alt4_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - alt3_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - alt2_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - alt1_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - alt0_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - ref_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - coarse_tready known in all 437 clk_pix cycles after reset
+     - PASS
+   * - merged_tvalid known in all 437 clk_pix cycles after reset
+     - PASS
+   * - merged_tlast known in all 437 clk_pix cycles after reset
+     - PASS
+   * - merged_tuser[2] known in all 437 clk_pix cycles after reset
+     - PASS
+   * - merged_tuser[1] known in all 437 clk_pix cycles after reset
+     - PASS
+   * - merged_tuser[0] known in all 437 clk_pix cycles after reset
+     - PASS
+   * - apb_pready known in all 104 apb_clk cycles after reset
+     - PASS
+   * - apb_pslverr known in all 104 apb_clk cycles after reset
+     - PASS
+   * - apb_prdata known in a read of STATUS after reset
      - PASS
    * - alt7_tready known in all 437 clk_pix cycles after reset
      - PASS
@@ -438,6 +422,20 @@ Project checks
      - PASS
    * - hierarchy FF clock skew            39.3 ps, limit 100 ps
      - PASS
+   * - hierarchy SS setup slack           WNS 12.7 ps, TNS 0.0 ps
+     - PASS
+   * - hierarchy SS hold slack            WNS 21.6 ps, TNS 0.0 ps
+     - PASS
+   * - hierarchy SS insertion delay       505.7 to 579.1 ps at the registers, mean 550.2 ps, limit 595 ps
+     - PASS
+   * - hierarchy SS clock skew            73.4 ps, limit 100 ps
+     - PASS
+   * - hierarchy FF setup slack           WNS 246.9 ps, TNS 0.0 ps
+     - PASS
+   * - hierarchy FF hold slack            WNS 10.0 ps, TNS 0.0 ps
+     - PASS
+   * - hierarchy FF clock skew            39.3 ps, limit 100 ps
+     - PASS
    * - stage rule: merge_tile final, 0 of 14 stages under 524 ps
      - PASS
    * - models merge_tile SS: 100 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +3.25 ps at setup live_ref[63] rise
@@ -461,6 +459,14 @@ Project checks
    * - models margaret_mfnr_saturated TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -14.41 ps at output_early apb_pready fall
      - PASS
    * - models margaret_mfnr_saturated FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -15.36 ps at output_early apb_pready fall
+     - PASS
+   * - models margaret_mfnr_valid_reset SS: output_early apb_pready fall differs by -30.33 ps (pessimistic)
+     - FAIL
+   * - models margaret_mfnr_valid_reset SS: 148 constraints, 1 over 8 ps optimistic or 25 ps pessimistic, worst -30.33 ps at output_early apb_pready fall
+     - FAIL
+   * - models margaret_mfnr_valid_reset TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -14.41 ps at output_early apb_pready fall
+     - PASS
+   * - models margaret_mfnr_valid_reset FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -15.36 ps at output_early apb_pready fall
      - PASS
    * - SS west input setup           18.9 ps, alt1_tvalid to u_feed_alt1.skid_beat[38]$_DFFE_PP_/D
      - PASS
@@ -621,4 +627,90 @@ Project checks
    * - FF north/scan output setup   511.2 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
      - PASS
    * - FF north/scan output hold     49.2 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+     - PASS
+   * - SS west input setup           18.9 ps, alt1_tvalid to u_feed_alt1.skid_beat[38]$_DFFE_PP_/D
+     - PASS
+   * - SS west input hold           176.3 ps, ref_tdata[62] to u_feed_ref.head_beat[62]$_DFFE_PP_/D
+     - PASS
+   * - SS west output setup         308.3 ps, u_feed_alt3.ready_q$_DFF_P_/QN to alt3_tready
+     - PASS
+   * - SS west output hold           49.1 ps, u_feed_ref.port_reset_q$_DFF_P_/QN to ref_tready
+     - PASS
+   * - SS east input setup           17.9 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
+     - PASS
+   * - SS east input hold           158.9 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
+     - PASS
+   * - SS east output setup         200.3 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
+     - PASS
+   * - SS east output hold           43.5 ps, u_backend.u_drain.u_fifo.out_data_q[13]$_DFF_P_/QN to merged_tdata[13]
+     - PASS
+   * - SS south input setup          17.8 ps, coarse_tdata[51] to u_backend.u_coarse.g_skid[0].entry_q[51]$_DFF_P_/D
+     - PASS
+   * - SS south input hold          148.2 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
+     - PASS
+   * - SS south output setup        226.5 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
+     - PASS
+   * - SS south output hold          84.3 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+     - PASS
+   * - SS north/APB input setup     765.0 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
+     - PASS
+   * - SS north/APB input hold      132.9 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
+     - PASS
+   * - SS north/APB output setup   1564.7 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
+     - PASS
+   * - SS north/APB output hold      91.2 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
+     - PASS
+   * - SS north/scan input setup    139.4 ps, scan_in[4] to u_backend.ref_q[12][10]$_DFF_P_/SI
+     - PASS
+   * - SS north/scan input hold     225.9 ps, scan_in[9] to u_return_hop5.merge_data[30]$_DFF_P_/SI
+     - PASS
+   * - SS north/scan output setup   308.4 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+     - PASS
+   * - SS north/scan output hold    108.9 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+     - PASS
+   * - FF west input setup          263.3 ps, alt2_tvalid to u_feed_alt2.skid_beat[7]$_DFFE_PP_/D
+     - PASS
+   * - FF west input hold            88.7 ps, ref_tdata[58] to u_feed_ref.head_beat[58]$_DFFE_PP_/D
+     - PASS
+   * - FF west output setup         438.4 ps, u_feed_alt0.ready_q$_DFF_P_/QN to alt0_tready
+     - PASS
+   * - FF west output hold            9.8 ps, u_feed_alt5.port_reset_q$_DFF_P_/QN to alt5_tready
+     - PASS
+   * - FF east input setup          237.3 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
+     - PASS
+   * - FF east input hold            77.8 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
+     - PASS
+   * - FF east output setup         363.0 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
+     - PASS
+   * - FF east output hold           11.2 ps, u_backend.u_drain.u_fifo.out_data_q[52]$_DFF_P_/QN to merged_tdata[52]
+     - PASS
+   * - FF south input setup         242.2 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
+     - PASS
+   * - FF south input hold           81.5 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
+     - PASS
+   * - FF south output setup        336.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+     - PASS
+   * - FF south output hold          33.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+     - PASS
+   * - FF north/APB input setup    1323.1 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
+     - PASS
+   * - FF north/APB input hold       88.5 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
+     - PASS
+   * - FF north/APB output setup   1757.4 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
+     - PASS
+   * - FF north/APB output hold       8.4 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
+     - PASS
+   * - FF north/scan input setup    407.4 ps, scan_in[15] to u_backend.u_drain.u_reciprocal.triple_q[11][7]$_DFF_P_/SI
+     - PASS
+   * - FF north/scan input hold     104.9 ps, scan_in[9] to u_return_hop5.merge_data[30]$_DFF_P_/SI
+     - PASS
+   * - FF north/scan output setup   511.2 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+     - PASS
+   * - FF north/scan output hold     49.2 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+     - PASS
+   * - valid cases: valid_netlist
+     - PASS
+   * - valid cases: saturated_rtl fails at all 7 pixel resets and at the read during the reset
+     - PASS
+   * - valid cases: saturated_netlist fails at all 7 pixel resets and at the read during the reset
      - PASS
