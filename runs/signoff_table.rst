@@ -1,5 +1,5 @@
-Sign-off table at commit 8d44087 with uncommitted changes
-=========================================================
+Sign-off table at commit 8d44087
+================================
 
 Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
 
