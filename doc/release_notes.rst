@@ -10,7 +10,7 @@ clock tree. All keep release 1.0's tile and outline.
 Release 1.2
 -----------
 
-Hand-off commit: @REL@, which holds run H's record.
+Hand-off commit: 09ea483, which holds run H's record.
 
 ``merged_tvalid`` falls at the first ``clk_pix`` edge after ``rst_pix_n``
 is asserted, the edge at which every ``tready`` falls, and stays low until
@@ -40,7 +40,7 @@ reset. They fail on release 1.1's RTL and netlist and pass on release
 
 Run H, ``make signoff`` in a fresh clone of commit 8d44087, signs off the
 tile and release 1.2's top (SIGNOFF PASS), and the release run at commit
-@REL@ passes both (*Release verdicts of release 1.2*):
+09ea483 passes both (*Release verdicts of release 1.2*):
 
 .. list-table::
    :header-rows: 1
