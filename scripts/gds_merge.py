@@ -200,7 +200,11 @@ def main():
     for name in sorted(allowed - {cell.name for cell in merged.each_cell()}):
         print(f"gds: cell {name} is allowed empty but not placed")
 
-    merged.write(arguments.out)
+    # Without timestamps the stream is the same bytes for the same layout, so a
+    # rebuilt GDS still matches the sign-off run that read it
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(arguments.out, options)
 
     # Report instance counts
     macros = sorted(name for name in placed if name in sizes or name in allowed)
