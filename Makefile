@@ -177,3 +177,4 @@ include flow/eco_backend.mk
 include flow/valid_reset_backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/power.mk
