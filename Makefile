@@ -6,6 +6,8 @@ ECO_SRC := build/eco/src
 # the ECO of release 1.2, on a copy of release 1.1's patched sources
 VALID_ECO := build/margaret_mfnr_valid_reset
 VALID_SRC := build/eco_valid_reset/src
+# the power recovery of release 1.3, an ECO on release 1.2's routed top
+LOW_POWER := build/margaret_mfnr_low_power
 
 include tools/tools.mk
 include tools/valid_cases.mk
@@ -132,8 +134,9 @@ model-tests:
 
 # the project's test command
 # The function checks of the newest release run here; those of releases
-# 1.0.1 and 1.1 run in make signoff.
-CHECK_STEPS := model-tests function-tile model-tests-valid function-valid place-tile flow-check-tile equiv-placed-tile \
+# 1.0.1, 1.1 and 1.2 run in make signoff. Release 1.3 keeps release 1.2's
+# RTL, bench and model.
+CHECK_STEPS := model-tests function-tile model-tests-valid function-low-power place-tile flow-check-tile equiv-placed-tile \
 	check-tile early-tile abstract-tile early-top
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
@@ -141,33 +144,47 @@ check: $(CHECK_STEPS)
 .PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check
 
 # Whole sign-off: the tile, release 1.0.1's top and the patched tops of
-# releases 1.1 and 1.2 to GDS, the hand-off views that sign-off compares with
-# the committed ones, the sign-off command on the tile and on release 1.2's
-# top, the function checks of the older releases, the project's own checks,
-# and the table in runs/
+# releases 1.1, 1.2 and 1.3 to GDS, the hand-off views that sign-off compares
+# with the committed ones, the sign-off command on the tile and on release
+# 1.3's top, the function checks of the older releases, the project's own
+# checks of the tile and of release 1.3, the power tables of release 1.3, and
+# the table in runs/
 # SIGNOFF_ARGS=--record adds each run's figures to runs/signoff.csv.
-# make signoff-top and make signoff-saturated sign off releases 1.0.1 and 1.1.
+# make signoff-top, signoff-saturated and signoff-valid sign off releases
+# 1.0.1, 1.1 and 1.2, and make checks-older runs their own checks.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop check-xprop-saturated check-xprop-valid \
-	check-scan check-scan-valid check-flat-timing check-flat-timing-saturated check-flat-timing-valid stage-report-final \
-	check-models check-ports check-ports-saturated check-ports-valid valid-cases-on-valid-netlist valid-cases-on-saturated \
-	valid-cases-on-saturated-netlist
-OLDER_FUNCTION := model-tests-saturated function-top function-saturated
+SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop-valid \
+	check-scan-low-power check-flat-timing-low-power stage-report-final check-models \
+	check-ports-low-power check-ports-low-power-stages valid-cases-on-low-power-netlist valid-cases-on-valid-netlist \
+	valid-cases-on-saturated valid-cases-on-saturated-netlist power-low-power
+OLDER_CHECKS := check-xprop check-xprop-saturated check-scan check-scan-valid check-flat-timing \
+	check-flat-timing-saturated check-flat-timing-valid check-ports check-ports-saturated check-ports-valid
+OLDER_FUNCTION := model-tests-saturated function-top function-saturated function-valid
 signoff:
 	@mkdir -p build/checks
 	@status=0; \
-	$(MAKE) finish-tile gds-top gds-saturated gds-valid || status=1; \
+	$(MAKE) finish-tile gds-top gds-saturated gds-valid gds-low-power || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-valid || status=1; \
+	$(MAKE) signoff-low-power || status=1; \
 	$(MAKE) -k $(OLDER_FUNCTION) > build/checks/older_function.txt 2>&1 || status=1; \
 	grep -E '^(SIGNOFF|Ran|OK|FAILED)' build/checks/older_function.txt; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) > build/checks/summary.txt 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' build/checks/summary.txt; \
-	$(PYTHON) scripts/signoff_table.py --levels merge_tile margaret_mfnr_valid_reset || status=1; \
+	$(PYTHON) scripts/signoff_table.py --levels merge_tile margaret_mfnr_low_power || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
+# The project's own checks of releases 1.0.1, 1.1 and 1.2
+checks-older:
+	@mkdir -p build/checks
+	@status=0; \
+	$(MAKE) -k $(OLDER_CHECKS) > build/checks/older_summary.txt 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' build/checks/older_summary.txt; \
+	echo "checks-older: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+.PHONY: checks-older
 .PHONY: signoff
 
 # back end of each level, the hand-off and the project's own checks
@@ -175,6 +192,7 @@ include flow/tile_backend.mk
 include flow/top_backend.mk
 include flow/eco_backend.mk
 include flow/valid_reset_backend.mk
+include flow/low_power_backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk

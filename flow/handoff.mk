@@ -129,8 +129,10 @@ endef
 # patched tops of releases 1.1 and 1.2
 HANDOFF_ECO := $(HANDOFF)/margaret_mfnr_saturated
 HANDOFF_VALID := $(HANDOFF)/margaret_mfnr_valid_reset
+HANDOFF_LOW_POWER := $(HANDOFF)/margaret_mfnr_low_power
 $(eval $(call patched_top_views,margaret_mfnr_saturated,$(ECO)))
 $(eval $(call patched_top_views,margaret_mfnr_valid_reset,$(VALID_ECO)))
+$(eval $(call patched_top_views,margaret_mfnr_low_power,$(LOW_POWER)))
 
 # Reports of the project's checks on the routed levels
 # A report is kept whatever its verdict, and make handoff fails on any FAIL line in it.
@@ -180,10 +182,10 @@ $(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt: $(call han
 	@cp $< $@
 
 HANDOFF_REPORTS := $(HANDOFF_TILE)/stage_report.txt $(HANDOFF_TILE)/fanout_report.txt $(HANDOFF_TOP)/fanout_report.txt \
-	$(HANDOFF_ECO)/fanout_report.txt $(HANDOFF_VALID)/fanout_report.txt \
+	$(HANDOFF_ECO)/fanout_report.txt $(HANDOFF_VALID)/fanout_report.txt $(HANDOFF_LOW_POWER)/fanout_report.txt \
 	$(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt
 
-HANDOFF_LEVELS := merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset
+HANDOFF_LEVELS := merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset margaret_mfnr_low_power
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
 	$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v .pg.v $(HANDOFF_MODES:%=.%.sdc) \
 	  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)))

@@ -13,6 +13,21 @@ margaret_mfnr,setup_slack_ns,0.057814
 margaret_mfnr,synth_cells,46247
 margaret_mfnr,timed_endpoints,72346
 margaret_mfnr,wire_length_um,930434
+margaret_mfnr_low_power,bench_quads_per_kcycle,1000
+margaret_mfnr_low_power,cell_area_um2,11329.7
+margaret_mfnr_low_power,core_area_um2,94435
+margaret_mfnr_low_power,die_area_um2,95942.9
+margaret_mfnr_low_power,excepted_endpoints,12359
+margaret_mfnr_low_power,exceptions,18
+margaret_mfnr_low_power,hold_slack_ns,0.00747
+margaret_mfnr_low_power,max_delays_ns,14.952
+margaret_mfnr_low_power,own_power_mw,44.0672
+margaret_mfnr_low_power,period_ns,0.952
+margaret_mfnr_low_power,power_mw,226.31
+margaret_mfnr_low_power,setup_slack_ns,0.036091
+margaret_mfnr_low_power,synth_cells,46525
+margaret_mfnr_low_power,timed_endpoints,72358
+margaret_mfnr_low_power,wire_length_um,934605
 margaret_mfnr_saturated,bench_quads_per_kcycle,1000
 margaret_mfnr_saturated,cell_area_um2,11501.3
 margaret_mfnr_saturated,core_area_um2,94435

@@ -28,7 +28,8 @@ check-slvt:
 	  $(addprefix merge_tile=,$(call latest_def,$(TILE))) margaret_mfnr=$(TOP)/synth.v \
 	  $(addprefix margaret_mfnr=,$(call latest_def,$(TOP))) \
 	  $(if $(wildcard $(ECO)/final.def),margaret_mfnr_saturated=$(ECO)/final.def) \
-	  $(if $(wildcard $(VALID_ECO)/final.def),margaret_mfnr_valid_reset=$(VALID_ECO)/final.def)
+	  $(if $(wildcard $(VALID_ECO)/final.def),margaret_mfnr_valid_reset=$(VALID_ECO)/final.def) \
+	  $(if $(wildcard $(LOW_POWER)/final.def),margaret_mfnr_low_power=$(LOW_POWER)/final.def)
 
 # Starting utilization, aspect ratios and channels of the latest layouts
 check-outline:
@@ -166,7 +167,7 @@ check-ports:
 
 # Timing models of the tile and the tops against their routed layouts at every corner
 MODEL_VIEWS ?= $(HANDOFF)
-MODEL_LEVELS ?= merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset
+MODEL_LEVELS ?= merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset margaret_mfnr_low_power
 MODEL_INPUTS = $(foreach level,$(MODEL_LEVELS),$(HANDOFF)/$(level)/$(level).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
 	  $(if $(filter $(HANDOFF),$(MODEL_VIEWS)),$(HANDOFF)/$(level)/$(level)_$(corner).lib)))
@@ -255,6 +256,7 @@ endef
 
 $(eval $(call patched_checks,saturated,margaret_mfnr_saturated,$(ECO),$(ECO_SRC),$(ECO_SIM_FILES),the patched top))
 $(eval $(call patched_checks,valid,margaret_mfnr_valid_reset,$(VALID_ECO),$(VALID_SRC),$(VALID_SIM_FILES),release 1.2's top))
+$(eval $(call patched_checks,low-power,margaret_mfnr_low_power,$(LOW_POWER),$(VALID_SRC),$(VALID_SIM_FILES),release 1.3's top))
 
 # Count the cells that overlap the repeater channels of a routed top, which
 # are meant for the planned repeaters and column buffers alone
@@ -267,3 +269,41 @@ count-channel-cells:
 	@grep -E '^channel cell' $(CHECKS_DIR)/channel_cells.log
 
 .PHONY: count-channel-cells
+
+# Port paths against the ISP's tree after each stage of release 1.3's power
+# recovery, on each stage's own routed extraction (the finished top is
+# check-ports-low-power)
+LOW_POWER_STAGES := resize unbuffer leaves
+.PHONY: check-ports-low-power-stages
+check-ports-low-power-stages:
+	@mkdir -p $(CHECKS_DIR)/ports_low-power_stages
+	$(if $(call final_netlist,$(TILE)),,$(call def_netlist,$(TILE)/final.def,$(CHECKS_DIR)/netlists/merge_tile_final.v,))
+	$(call def_netlist,$(LOW_POWER)/resize.def,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_resize.v,$(CHECKS_TOP_LEFS))
+	$(call def_netlist,$(LOW_POWER)/unbuffer.def,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_unbuffer.v,$(CHECKS_TOP_LEFS))
+	$(call def_netlist,$(LOW_POWER)/leaves.def,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_leaves.v,$(CHECKS_TOP_LEFS))
+	@status=0; \
+	for stage in $(LOW_POWER_STAGES); do \
+	  slow=; \
+	  for corner in SS FF; do \
+	    log=$(CHECKS_DIR)/ports_low-power_stages/$${stage}_$$corner.log; \
+	    echo "ports: release 1.3's $$stage stage at $$corner, log in $$log"; \
+	    PORT_CORNER=$$corner PORT_LATENCY=$(PORT_LATENCY) PORT_SS_INSERTION=$$slow \
+	      PORT_NETLIST_merge_tile=$(or $(call final_netlist,$(TILE)),$(CHECKS_DIR)/netlists/merge_tile_final.v) \
+	      PORT_NETLIST_margaret_mfnr=$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_$$stage.v \
+	      PORT_SPEF_margaret_mfnr=$(LOW_POWER)/$$stage.spef \
+	      $(STA) scripts/port_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(FAIL|port timing: (mean|at))' $$log || status=1; \
+	    slow=$$(sed -n 's/^port timing: mean insertion \([0-9.]*\) ps at SS .*/\1/p' $$log); \
+	  done; \
+	done; \
+	echo "ports: release 1.3's stages $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+# Release 1.2's reset cases on release 1.3's routed netlist, which must pass:
+# the recovery changes only sizes and buffers
+.PHONY: valid-cases-on-low-power-netlist
+valid-cases-on-low-power-netlist: $(VALID_SRC)/applied $(VALID_CELL_MODELS)
+	@test -f $(LOW_POWER)/final.def || { echo "FAIL  valid cases: release 1.3's top is not routed, no $(LOW_POWER)/final.def"; exit 1; }
+	$(call def_netlist,$(LOW_POWER)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_final.v,$(CHECKS_TOP_LEFS))
+	$(call valid_cases_run,low_power_netlist,$(call valid_netlist_files,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_final.v,$(VALID_SRC)))
+	$(call valid_cases_passed,low_power_netlist,$(VALID_CASES)/low_power_netlist/sim.log,$$(cat $(VALID_CASES)/low_power_netlist/exit_status))

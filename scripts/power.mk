@@ -46,3 +46,25 @@ power-compare:
 	  $(POWER_DIR)/margaret_mfnr_low_power_workload.tsv --title "release 1.2 -> 1.3, workload" \
 	  > $(POWER_DIR)/compare.rst
 	@head -1 $(POWER_DIR)/compare.rst
+
+# Release 1.3's stages, each on its own routed extraction (the layout's, not
+# the sign-off's) and release 1.2's workload activity, against release 1.2's
+# patched top on its own; cells that a stage adds have no activity there, so
+# they count leakage and the switching of their input pins only
+LOW_POWER_POWER_STAGES := $(VALID_ECO)/patch $(LOW_POWER)/resize $(LOW_POWER)/unbuffer $(LOW_POWER)/leaves
+.PHONY: power-stages
+power-stages:
+	@test -f $(POWER_DIR)/margaret_mfnr_valid_reset_activity.txt || { echo "FAIL  power: run make power-valid first"; exit 1; }
+	@status=0; \
+	for stage in $(LOW_POWER_POWER_STAGES); do \
+	  name=$$(echo $$stage | sed 's|build/||; s|/|_|'); \
+	  POWER_ODB=$$stage.odb POWER_SPEF=$$stage.spef POWER_SDC=$(TOP_SDC) POWER_LIBS="$(POWER_MACRO_LIBS)" \
+	    POWER_ACTIVITY=$(POWER_DIR)/margaret_mfnr_valid_reset_activity.txt POWER_MODE=workload \
+	    POWER_OUT=$(POWER_DIR)/stage_$$name.tsv $(PNR) scripts/power_breakdown.tcl > $(POWER_DIR)/stage_$$name.log 2>&1 \
+	    || { echo "FAIL  power: $$stage stopped, see $(POWER_DIR)/stage_$$name.log"; status=1; continue; }; \
+	  grep 'annotated' $(POWER_DIR)/stage_$$name.log; \
+	  $(PYTHON) scripts/power_tables.py breakdown $(POWER_DIR)/stage_$$name.tsv --title $$name \
+	    > $(POWER_DIR)/stage_$$name.rst || status=1; \
+	  head -1 $(POWER_DIR)/stage_$$name.rst; \
+	done; \
+	exit $$status

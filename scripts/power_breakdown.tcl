@@ -170,9 +170,9 @@ proc hierarchy_of {name} {
   foreach {pattern group} {
     u_feed_*                feeders
     u_scheduler*            {replay write and schedule}
-    u_replay_*              {replay buffers}
-    u_coarse_line*          {coarse line buffer}
-    u_ola_acc*              {accumulator buffers}
+    u_replay_*              {register file wrappers: write enables and ties}
+    u_coarse_line*          {register file wrappers: write enables and ties}
+    u_ola_acc*              {register file wrappers: write enables and ties}
     u_broadcast_source*     {replay read and broadcast}
     u_reset_pipe*           {spine registers: reset pipeline}
     u_rst_*                 {reset synchronizers}
@@ -184,14 +184,25 @@ proc hierarchy_of {name} {
     u_backend.u_drain*      output
     u_backend*              {back end}
     u_apb*                  {APB block}
-    *port_buffer*           output
-    port_hold*              output
+    *port_buffer*           {port buffers and port hold cells}
+    port_hold*              {port buffers and port hold cells}
+    clk*                    {top level: clock tree}
+    long_drive*             {top level: floorplan repeaters}
+    channel_repeat*         {top level: floorplan repeaters}
+    long_repeat*            {top level: floorplan repeaters}
+    column_buffer*          {top level: floorplan repeaters}
+    load_slew*              {top level: repair buffers}
+    rebuffer*               {top level: repair buffers}
+    fanout*                 {top level: repair buffers}
+    max_length*             {top level: repair buffers}
+    unbuffer_restore*       {top level: repair buffers}
+    hold*                   {top level: hold cells}
   } {
     if {[string match $pattern $name]} {
       return $group
     }
   }
-  return {top level}
+  return {top level: other cells}
 }
 
 # Return the functional group of a cell

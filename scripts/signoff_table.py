@@ -19,6 +19,7 @@ FIGURES = (
     ("router violations", "router_violations", "{:.0f}"),
     ("DRC violations", "drc_violations", "{:.0f}"),
     ("power (mW)", "power_mw", "{:.2f}"),
+    ("top's own power (mW)", "own_power_mw", "{:.3f}"),
     ("IR drop (%)", "ir_drop_pct", "{:.2f}"),
     ("line coverage (%)", "lines_percent", "{:.1f}"),
     ("branch coverage (%)", "branches_percent", "{:.1f}"),
@@ -45,6 +46,8 @@ def read_report(folder, level):
 
 def figure(report, key, form):
     value = report["figures"].get(key)
+    if value is None and key == "own_power_mw":
+        return "no such goal"
     if value is None:
         return "not run"
     if form == "ns":
