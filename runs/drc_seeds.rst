@@ -264,3 +264,60 @@ layout, it gives the same windows as before. For two probed seeds (70 and
 that a probe names for a seed that was not run can be off by one. The
 count of draws of each window was not kept for these runs. This item stays
 open.
+
+Seeds on release 1.3's layout
+-----------------------------
+
+Release 1.3's power recovery resizes 3,368 cells and puts back 40 buffers
+(3,408 changed cells, by their places in the final DEF, sha256
+ead50737fa00ba50...), in 272 of the 968 windows, and leaves the places of
+505 removed buffers empty. The seeds were taken in the order that adds the
+most changed cells not yet in a drawn window, from the windows that the
+earlier probes gave for each seed on release 1.2's layout (the same die):
+77, then 102, then 33. Each ran as ``signoff run
+signoff/margaret_mfnr_low_power.toml --only drc --seed N -j 3`` with its own
+``--out``; 77 and 102 ran beside release 1.3's whole sign-off run, and 33
+started a few minutes later. The windows that each run drew were then told
+apart by the medians of each layer's extent in its window files, as for
+release 1.2 (which can be off by one window).
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - changed cells in the windows drawn so far
+     - windows with changes drawn so far
+     - judged markers
+     - stock markers
+     - time, largest process
+   * - default (whole run)
+     - 1,688 of 3,408 (49.5%)
+     - 123 of 272
+     - 0
+     - 109,123
+     - 
+   * - 77
+     - 2,601 (76.3%)
+     - 188
+     - 0
+     - 112,821
+     - 2,713 s, 4.9 GB
+   * - 102
+     - 2,941 (86.3%)
+     - 222
+     - 0
+     - 114,059
+     - 2,691 s, 4.9 GB
+   * - 33
+     - 3,144 (92.3%)
+     - 240
+     - 0
+     - 108,841
+     - 2,715 s, 4.9 GB
+
+Every run passed. 264 of the 3,408 changed cells (7.7%), in 32 windows, lie
+in no window drawn on this layout, and 78 of the 505 removed buffers' places
+lie outside them. Seed 70, the next by the probes, was not run: a further
+45-minute run did not fit before the release build, which runs alone. Over
+every layout, the windows drawn so far are still the 742 of release 1.2's
+count; 226 are undrawn. This item stays open.
