@@ -288,3 +288,55 @@ sign-off configuration.
        gate's net.
      - the ``equiv`` check of release 1.2's sign-off and ``valid_reset`` on
        the RTL and on the netlist (the sign-off's ``bench`` and ``gatesim``)
+   * - DR-22
+     - The sign-off's power counts the register files at their Liberty
+       (1.345 pJ each edge on each clock, 129 uW leakage) plus their
+       allowance, and the tiles at their own run, 182.3 of the block's
+       226.9 mW. No measure of the top reaches that part, a cut of 15% of
+       the whole would take 31% to 51% of the top's own cells, and a
+       threshold swap reaches only their 0.12 mW of leakage.
+     - serious
+     - Release 1.3's goal is on the top's own power, ``power_mw -
+       macro_power_mw``, at most 85% of release 1.2's. A saving on a
+       register file's clock pin would rest on placeholder figures and is
+       no measure; threshold swaps are no measure.
+     - the breakdown of release 1.2's top with its check of
+       ``macro_power_mw`` (``runs/r19_power_breakdown.rst``, ``make
+       power-valid``) and the goal ``own_power_mw`` of release 1.3's
+       configuration
+   * - DR-23
+     - Port budgets count from the block's mean clock arrival, about 45 ps
+       earlier than the ISP's tree, so slack that the sign-off shows at a
+       port register may not exist against the tree, and a buffer-removal
+       rule that reads only the sign-off's limits takes the port hold
+       cells away.
+     - serious
+     - The downsizing stage holds every cell between the input ports and
+       their registers, the buffer-removal stage every cell between the
+       registers and the output ports, and no stage touches a ``hold*`` or
+       ``port_hold*`` cell. The port check runs after each stage.
+     - ``make check-ports-low-power-stages`` (each stage) and ``make
+       check-ports-low-power`` (the finished top), in ``make signoff``
+       (``runs/r20_power_recovery.rst``)
+   * - DR-24
+     - A clock gate added between a leaf of the routed tree and its
+       registers adds 27 to 78 ps at SS, past 595 ps on the late leaves,
+       and captures them late at FF.
+     - serious
+     - Release 1.3 adds no gate. The leaf stage changes only leaf buffers'
+       sizes, and puts back any leaf whose registers pass 580 ps at SS or
+       miss the setup or hold margin, in function or in shift.
+     - the flat timing of release 1.3's hierarchy (``make
+       check-flat-timing-low-power``: insertion, skew, hold at FF) and its
+       scan shift (``make check-scan-low-power``)
+   * - DR-25
+     - The sign-off adds the tiles' and register files' workload figures
+       in any mode, so an idle figure would carry about 101 mW of full-load
+       figures, and a shift figure would price the tiles' registers at 1.05
+       GHz.
+     - minor
+     - The idle and shift figures are for the top's own cells only, and
+       the integration guide says that the tiles and register files are
+       given at their workload figure and allowance.
+     - the idle and shift tables of ``runs/r19_power_breakdown.rst`` and
+       *MARGARET-MFNR integration*, section *Power*

@@ -594,6 +594,62 @@ cell delays, so glitch power is left out. The register files' power is
 only what their typical Liberty states and what the specification assumes
 for the drop analysis, 3 mW for each 128 x 64 and 2 mW for the 64 x 64.
 
+Power by mode
+~~~~~~~~~~~~~
+
+Release 1.3's top, ``margaret_mfnr_low_power``, at the typical corner. The
+workload figure is the sign-off's (release 1.3's whole run, its own
+workload simulation on the final netlist). The idle and shift figures are
+the router's, priced on the same layout, extraction and corner with an
+activity set by rule (``make power-low-power``,
+``runs/r19_power_breakdown.rst``): idle runs both clocks at their
+functional rate with no stream valid and every data pin still; shift runs
+both clocks at 100 MHz with every other pin toggling with probability 0.5
+each cycle. They are not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - the top's own cells
+     - tiles
+     - register files
+     - block
+   * - workload, ``clk_pix`` at 1.05 GHz
+     - 44.067 mW
+     - 8 x 7.496 mW = 59.97 mW (the tile's own workload run)
+     - 122.27 mW: 81.27 mW of Liberty power and 41 mW of allowance
+     - 226.31 mW
+   * - idle: clocks running, no stream valid
+     - 17.224 mW
+     - not priced
+     - not priced
+     - not given
+   * - scan shift at 100 MHz
+     - 8.852 mW
+     - not priced
+     - not priced
+     - not given
+
+The composition of the top's own power in the workload (release 1.3's
+sign-off run, ``runs/r20_power_recovery.rst``): registers 17.67 mW, buffers
+and repeaters 14.67 mW (12.85 mW of them the repeaters of the long nets
+across the tile array), the clock network 5.55 mW, combinational cells 5.46
+mW and hold cells 0.72 mW; by kind, 24.50 mW internal, 19.45 mW switching and
+0.11 mW leakage. With the data still, the registers' clock pins alone draw
+11.7 mW and the clock network 5.5 mW, which is why idle stays near 17 mW.
+
+The tiles and register files are priced only at their workload figure: the
+sign-off adds each tile's 7.496 mW from its own run and each register
+file's Liberty power and allowance in any mode, so an idle or shift figure
+for the block would carry about 101 mW of full-load figures (DR-25). The
+tiles hold 27,080 of the block's 41,365 registers; in shift at 100 MHz their
+power is not given by any run, and it scales with their clock as the top's
+own does. Budget idle and shift for the tiles and register files from your
+own figures. The register files' power rests on the kit's placeholder
+Liberty. Release 1.2's top, at the same workload, draws 44.620 mW in its
+own cells, 17.395 mW idle and 8.971 mW in shift (``runs/r19_power_breakdown.rst``).
+
 Layers
 ------
 

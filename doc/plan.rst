@@ -659,6 +659,45 @@ and needs no repeater (133 ps slew at SS against 320 ps). No register is
 added, so the scan chains are release 1.1's. The place figures are those
 of the patched layout in ``runs/r17_valid_reset_eco.rst``.
 
+Release 1.3 power recovery
+--------------------------
+
+Release 1.3 recovers power in the top's own cells as an ECO on release
+1.2's routed top, after its patch and before fill, in three stages, each
+judged on its routed database before the next. The RTL, netlist, bench and
+workload stay release 1.2's, so the activity that prices the cells is the
+one release 1.2 was signed off with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it may change
+     - what it holds
+   * - 1, downsizing
+     - the size of a combinational cell or buffer on a path that keeps 40
+       ps of setup slack on the stage's extraction
+     - the registers, clock network, macros, hold and port hold cells, and
+       the cells between the input ports and their registers
+   * - 2, buffer removal
+     - the repair buffers (``load_slew``, ``rebuffer``, ``fanout``,
+       ``max_length``) with 80 ps of slack at their output, whose merged net
+       keeps at most 24 loads within 60 um; one put back where a margin or
+       limit needs it
+     - the floorplan's repeaters, port buffers, the cells between the
+       registers and the output ports, and all that stage 1 holds
+   * - 3, leaf buffers
+     - one size smaller for a ``clk_pix`` leaf buffer whose registers stay
+       under 580 ps at SS and keep 40 ps of setup and 10 ps of hold, in
+       function and in shift
+     - the trunk, the gated branches and the macros' and tiles' clock
+       buffers; no gate is added to the tree
+
+The port check against the ISP's tree runs after each stage. Clock gates,
+which alone reach the registers' clock pins, need RTL gates and a tree built
+around them, so they wait for a new layout of the top
+(``runs/r19_power_breakdown.rst``, ``runs/r20_power_recovery.rst``).
+
 RTL freeze
 ----------
 

@@ -2,10 +2,74 @@ MARGARET-MFNR release notes
 ===========================
 
 MARGARET-MFNR, the Laplacian-pyramid multi-frame merge of the camera ISP, is
-handed off as one hard block on ASAP7. Release 1.2 drops ``merged_tvalid``
+handed off as one hard block on ASAP7. Release 1.3 recovers power on the
+top's own cells without a change of function; release 1.2 drops ``merged_tvalid``
 at the first clock edge of a pixel reset; release 1.1 adds a read-only flag
 for clamped output; release 1.0.1 closes the port paths against the ISP's
 clock tree. All keep release 1.0's tile and outline.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with less power in the top's own cells, made as
+an ECO on release 1.2's routed top after its patch and before fill
+(``flow/top/low_power_*.tcl``, ``runs/r20_power_recovery.rst``). Its top is
+``margaret_mfnr_low_power`` in ``build/handoff/`` and ``views/``; the cell is
+still ``margaret_mfnr``. Function, ports, registers, pins, pin order,
+outline, power grid and the tile are release 1.2's, and so are the RTL, the
+synthesized netlist and the testbench.
+
+Three stages change the routed top: 3,092 cells take other sizes where
+their paths keep 40 ps of setup slack, 465 buffers that timing repair had
+added are removed (505 taken out, 40 put back where a margin or limit
+needed them), and 276 of the clock tree's leaf buffers go one size down.
+No register, clock gate, hold cell or port hold cell changes.
+
+The goal was a cut of 15% of the top's own power, ``power_mw -
+macro_power_mw``, from release 1.2's 44.620 mW to at most 37.927 mW. The cut
+reached is 0.553 mW (1.24%), to 44.067 mW, so release 1.3 is **not signed
+off at that goal**: ``margaret_mfnr_low_power:goals:own_power_mw`` stands
+in ``signoff/pending``, and the sign-off's verdict on release 1.3 is OPEN
+with every other check passing. Most of the own power lies in the
+registers' clock pins, the clock tree and the repeaters of the long nets
+across the tile array; clock gates, which reach the first two, need RTL and
+a new layout and were estimated at no more than 3.27 mW
+(``runs/r19_power_breakdown.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2's top (run H)
+     - release 1.3's top
+   * - setup, worst corner
+     - +57.7 ps
+     - +36.1 ps
+   * - hold, worst corner
+     - +12.2 ps
+     - +7.5 ps
+   * - SS input setup against the ISP's tree, west, east (``make check-ports``)
+     - +18.9 ps, +17.9 ps
+     - +6.6 ps, +11.3 ps
+   * - power, the top's own power
+     - 226.89 mW, 44.620 mW
+     - 226.31 mW, 44.067 mW
+   * - static IR drop
+     - 1.20%
+     - 1.19%
+   * - placed cells
+     - 70,358
+     - 69,893 (3,368 resized, 505 removed, 40 added, 132 moved)
+   * - insertion at the registers, skew (flat timing, SS)
+     - 505.7 to 579.1 ps, 73.4 ps
+     - 505.9 to 582.1 ps, 76.2 ps
+
+The power of the top's own cells in each mode, and what the figures leave
+out, is given in *MARGARET-MFNR integration*, section *Power*.
+
+Open at release 1.3: the power goal above; the SS timing model arc of
+``apb_pready`` (row ``check_models``); DRC windows that no seed has drawn
+(``runs/drc_seeds.rst``); and the mutation survivors listed in the README.
 
 Release 1.2
 -----------
