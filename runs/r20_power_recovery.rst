@@ -12,9 +12,12 @@ release 1.2. Every other target of release 1.2 holds. The goal stands open
 in ``signoff/pending``.
 
 Figures are from the build of run H (release 1.2's own sign-off run) and,
-for release 1.3, from its whole sign-off run in the same build
-(``make signoff-low-power``, 8 threads, 32 minutes), unless a row names
-another source.
+for release 1.3, from its whole sign-off runs in the same build (``make
+signoff-low-power``, 8 threads): one alone, before its goals on cell counts
+and its pending row were written (32 minutes; it failed only by the power
+goal and the missing record), and one with ``--record`` and three DRC draws
+beside it (48 minutes; SIGNOFF OPEN, 30 checks passed, the power goal open),
+which gave the same figures, unless a row names another source.
 
 The stages
 ----------
