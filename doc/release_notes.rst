@@ -11,6 +11,9 @@ clock tree. All keep release 1.0's tile and outline.
 Release 1.3
 -----------
 
+Hand-off commit: the commit that holds run I's record (``make signoff`` in
+a fresh clone of commit d002a14, ``runs/signoff_table.rst``).
+
 Release 1.3 is release 1.2 with less power in the top's own cells, made as
 an ECO on release 1.2's routed top after its patch and before fill
 (``flow/top/low_power_*.tcl``, ``runs/r20_power_recovery.rst``). Its top is

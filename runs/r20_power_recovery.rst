@@ -427,8 +427,15 @@ latency of 463.0 to 612.8 ps after stage 1, to 604.8 ps after stage 2 and to
 and the west and east input paths lost 12.3 and 6.6 ps against the tree
 there. They still meet at 595 ps.
 
-Scan shift, the timing models and release 1.2's reset cases on release
-1.3's routed netlist run in ``make signoff`` (below).
+In run I (``make signoff`` in a fresh clone of commit d002a14, which rebuilt
+release 1.3 with the same final DEF and sign-off figures), the scan shift of
+release 1.3's top passes through all 16 chains (``make check-scan-low-power``),
+release 1.2's reset cases pass on release 1.3's routed netlist (``make
+valid-cases-on-low-power-netlist``), and the timing models of release 1.3's
+top pass at TT and FF (worst -14.4 and -15.7 ps) and miss at SS only on
+``apb_pready``'s early clock-to-output, -30.88 ps against the 25 ps bound,
+the arc of release 1.2's model (-30.33 ps; row ``check_models`` of
+``signoff/pending``).
 
 What was not run
 ----------------

@@ -1,4 +1,4 @@
-Sign-off table at commit 8d44087
+Sign-off table at commit d002a14
 ================================
 
 Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
@@ -8,31 +8,31 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
 
    * - figure
      - merge_tile
-     - margaret_mfnr_valid_reset
+     - margaret_mfnr_low_power
    * - verdict
      - PASS
-     - PASS
+     - OPEN
    * - die area (um2)
      - 6,259
      - 95,943
    * - cells placed
      - 25,572
-     - 70,358
+     - 69,893
    * - utilization (%)
      - 61.1
-     - 69.7
+     - 69.5
    * - setup, func SS (ps)
      - +16.9
-     - +57.7
+     - +36.1
    * - hold, func FF (ps)
      - +7.7
-     - +12.2
+     - +7.5
    * - setup, shift SS (ps)
      - +3169.2
-     - +3830.2
+     - +3832.1
    * - hold, shift FF (ps)
      - +7.7
-     - +12.2
+     - +7.5
    * - router violations
      - 0
      - 0
@@ -41,10 +41,13 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
      - 0
    * - power (mW)
      - 7.50
-     - 226.89
+     - 226.31
+   * - top's own power (mW)
+     - no such goal
+     - 44.067
    * - IR drop (%)
      - 0.19
-     - 1.20
+     - 1.19
    * - line coverage (%)
      - 98.7
      - 98.9
@@ -60,7 +63,7 @@ Checks of the sign-off command
 
    * - check
      - merge_tile
-     - margaret_mfnr_valid_reset
+     - margaret_mfnr_low_power
    * - lock
      - n/a
      - n/a
@@ -156,13 +159,13 @@ Checks of the sign-off command
      - pass
    * - goals
      - pass
-     - pass
+     - open
    * - faults
      - n/a
      - n/a
    * - record
-     - n/a
-     - n/a
+     - pass
+     - pass
 
 Project checks
 --------------
@@ -183,6 +186,8 @@ Project checks
    * - margaret_mfnr_saturated build/margaret_mfnr_saturated/final.def: 6869 of 70360 cells SLVT, 9.8% (limit 25%)
      - PASS
    * - margaret_mfnr_valid_reset build/margaret_mfnr_valid_reset/final.def: 6869 of 70358 cells SLVT, 9.8% (limit 25%)
+     - PASS
+   * - margaret_mfnr_low_power build/margaret_mfnr_low_power/final.def: 6829 of 69893 cells SLVT, 9.8% (limit 25%)
      - PASS
    * - starting utilization         57.4% of a 5878.7 um2 core in scan.def, target 58% within 1 point
      - PASS
@@ -226,40 +231,6 @@ Project checks
      - PASS
    * - tile masters in build/margaret_mfnr/final.def: 8 of 8 instances, masters ['merge_tile']
      - PASS
-   * - alt7_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - alt6_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - alt5_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - alt4_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - alt3_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - alt2_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - alt1_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - alt0_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - ref_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - coarse_tready known in all 425 clk_pix cycles after reset
-     - PASS
-   * - merged_tvalid known in all 425 clk_pix cycles after reset
-     - PASS
-   * - merged_tlast known in all 425 clk_pix cycles after reset
-     - PASS
-   * - merged_tuser[2] known in all 425 clk_pix cycles after reset
-     - PASS
-   * - merged_tuser[1] known in all 425 clk_pix cycles after reset
-     - PASS
-   * - merged_tuser[0] known in all 425 clk_pix cycles after reset
-     - PASS
-   * - apb_pready known in all 101 apb_clk cycles after reset
-     - PASS
-   * - apb_pslverr known in all 101 apb_clk cycles after reset
-     - PASS
    * - alt7_tready known in all 437 clk_pix cycles after reset
      - PASS
    * - alt6_tready known in all 437 clk_pix cycles after reset
@@ -295,58 +266,6 @@ Project checks
    * - apb_pslverr known in all 104 apb_clk cycles after reset
      - PASS
    * - apb_prdata known in a read of STATUS after reset
-     - PASS
-   * - alt7_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - alt6_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - alt5_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - alt4_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - alt3_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - alt2_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - alt1_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - alt0_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - ref_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - coarse_tready known in all 437 clk_pix cycles after reset
-     - PASS
-   * - merged_tvalid known in all 437 clk_pix cycles after reset
-     - PASS
-   * - merged_tlast known in all 437 clk_pix cycles after reset
-     - PASS
-   * - merged_tuser[2] known in all 437 clk_pix cycles after reset
-     - PASS
-   * - merged_tuser[1] known in all 437 clk_pix cycles after reset
-     - PASS
-   * - merged_tuser[0] known in all 437 clk_pix cycles after reset
-     - PASS
-   * - apb_pready known in all 104 apb_clk cycles after reset
-     - PASS
-   * - apb_pslverr known in all 104 apb_clk cycles after reset
-     - PASS
-   * - apb_prdata known in a read of STATUS after reset
-     - PASS
-   * - chain 0: 97 bits out after 423 cycles, as sent
-     - PASS
-   * - chain 1: 97 bits out after 423 cycles, as sent
-     - PASS
-   * - chain 2: 97 bits out after 423 cycles, as sent
-     - PASS
-   * - chain 3: 97 bits out after 423 cycles, as sent
-     - PASS
-   * - chain 4: 97 bits out after 423 cycles, as sent
-     - PASS
-   * - chain 5: 97 bits out after 423 cycles, as sent
-     - PASS
-   * - chain 6: 97 bits out after 423 cycles, as sent
-     - PASS
-   * - chain 7: 96 bits out after 424 cycles, as sent
      - PASS
    * - chain 0: 99 bits out after 2664 cycles, as sent
      - PASS
@@ -380,61 +299,19 @@ Project checks
      - PASS
    * - chain 15: 97 bits out after 2666 cycles, as sent
      - PASS
-   * - tile SS setup slack                WNS 12.7 ps, TNS 0.0 ps
-     - PASS
-   * - tile SS hold slack                 WNS 17.2 ps, TNS 0.0 ps
-     - PASS
-   * - tile SS insertion delay            207.7 to 244.4 ps at the registers, mean 226.3 ps, limit 350 ps
-     - PASS
-   * - tile SS clock skew                 36.8 ps, limit 80 ps
-     - PASS
    * - hierarchy SS setup slack           WNS 12.7 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy SS hold slack            WNS 21.4 ps, TNS 0.0 ps
+   * - hierarchy SS hold slack            WNS 21.9 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy SS insertion delay       505.7 to 579.1 ps at the registers, mean 550.1 ps, limit 595 ps
+   * - hierarchy SS insertion delay       505.9 to 582.1 ps at the registers, mean 552.3 ps, limit 595 ps
      - PASS
-   * - hierarchy SS clock skew            73.4 ps, limit 100 ps
+   * - hierarchy SS clock skew            76.2 ps, limit 100 ps
      - PASS
-   * - tile FF setup slack                WNS 202.7 ps, TNS 0.0 ps
+   * - hierarchy FF setup slack           WNS 241.7 ps, TNS 0.0 ps
      - PASS
-   * - tile FF hold slack                 WNS 7.3 ps, TNS 0.0 ps
+   * - hierarchy FF hold slack            WNS 9.5 ps, TNS 0.0 ps
      - PASS
-   * - tile FF clock skew                 18.8 ps, limit 80 ps
-     - PASS
-   * - hierarchy FF setup slack           WNS 249.0 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy FF hold slack            WNS 10.0 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy FF clock skew            39.3 ps, limit 100 ps
-     - PASS
-   * - hierarchy SS setup slack           WNS 12.7 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy SS hold slack            WNS 21.6 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy SS insertion delay       505.7 to 579.1 ps at the registers, mean 550.2 ps, limit 595 ps
-     - PASS
-   * - hierarchy SS clock skew            73.4 ps, limit 100 ps
-     - PASS
-   * - hierarchy FF setup slack           WNS 247.7 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy FF hold slack            WNS 10.0 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy FF clock skew            39.3 ps, limit 100 ps
-     - PASS
-   * - hierarchy SS setup slack           WNS 12.7 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy SS hold slack            WNS 21.6 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy SS insertion delay       505.7 to 579.1 ps at the registers, mean 550.2 ps, limit 595 ps
-     - PASS
-   * - hierarchy SS clock skew            73.4 ps, limit 100 ps
-     - PASS
-   * - hierarchy FF setup slack           WNS 246.9 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy FF hold slack            WNS 10.0 ps, TNS 0.0 ps
-     - PASS
-   * - hierarchy FF clock skew            39.3 ps, limit 100 ps
+   * - hierarchy FF clock skew            41.2 ps, limit 100 ps
      - PASS
    * - stage rule: merge_tile final, 0 of 14 stages under 524 ps
      - PASS
@@ -468,249 +345,101 @@ Project checks
      - PASS
    * - models margaret_mfnr_valid_reset FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -15.36 ps at output_early apb_pready fall
      - PASS
-   * - SS west input setup           18.9 ps, alt1_tvalid to u_feed_alt1.skid_beat[38]$_DFFE_PP_/D
+   * - models margaret_mfnr_low_power SS: output_early apb_pready fall differs by -30.88 ps (pessimistic)
+     - FAIL
+   * - models margaret_mfnr_low_power SS: 148 constraints, 1 over 8 ps optimistic or 25 ps pessimistic, worst -30.88 ps at output_early apb_pready fall
+     - FAIL
+   * - models margaret_mfnr_low_power TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -14.40 ps at output_early apb_pready fall
      - PASS
-   * - SS west input hold           176.3 ps, ref_tdata[62] to u_feed_ref.head_beat[62]$_DFFE_PP_/D
+   * - models margaret_mfnr_low_power FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -15.72 ps at output_early apb_pready fall
      - PASS
-   * - SS west output setup         308.3 ps, u_feed_alt3.ready_q$_DFF_P_/QN to alt3_tready
+   * - SS west input setup            6.6 ps, alt0_tuser[0] to u_feed_alt0.skid_beat[48]$_DFFE_PP_/D
      - PASS
-   * - SS west output hold           49.1 ps, u_feed_ref.port_reset_q$_DFF_P_/QN to ref_tready
+   * - SS west input hold           165.6 ps, alt6_tdata[51] to u_feed_alt6.head_beat[51]$_DFFE_PP_/D
      - PASS
-   * - SS east input setup           22.1 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
+   * - SS west output setup         301.9 ps, u_feed_alt3.ready_q$_DFF_P_/QN to alt3_tready
      - PASS
-   * - SS east input hold           167.3 ps, merged_tready to u_backend.u_drain.reserved_q[0]$_DFF_P_/D
+   * - SS west output hold           49.0 ps, u_feed_ref.port_reset_q$_DFF_P_/QN to ref_tready
      - PASS
-   * - SS east output setup         303.5 ps, u_backend.u_drain.u_fifo.out_valid_q$_DFFE_PP_/QN to merged_tvalid
+   * - SS east input setup           11.3 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
      - PASS
-   * - SS east output hold           34.9 ps, u_backend.u_drain.u_fifo.out_data_q[13]$_DFF_P_/QN to merged_tdata[13]
+   * - SS east input hold           156.3 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
      - PASS
-   * - SS south input setup          17.8 ps, coarse_tdata[51] to u_backend.u_coarse.g_skid[0].entry_q[51]$_DFF_P_/D
+   * - SS east output setup         218.6 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
      - PASS
-   * - SS south input hold          148.2 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
+   * - SS east output hold           45.2 ps, u_backend.u_drain.u_fifo.out_data_q[13]$_DFF_P_/QN to merged_tdata[13]
      - PASS
-   * - SS south output setup        227.3 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+   * - SS south input setup          18.5 ps, coarse_tdata[38] to u_backend.u_coarse.g_skid[0].entry_q[38]$_DFF_P_/D
      - PASS
-   * - SS south output hold          52.9 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
+   * - SS south input hold          144.9 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
      - PASS
-   * - SS north/APB input setup     934.5 ps, apb_paddr[4] to u_apb.prdata_q[4]$_SDFF_PP0_/D
+   * - SS south output setup        208.1 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - SS north/APB input hold      133.0 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
+   * - SS south output hold          91.3 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - SS north/APB output setup   1584.3 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
+   * - SS north/APB input setup     766.6 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
      - PASS
-   * - SS north/APB output hold      91.1 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
+   * - SS north/APB input hold      132.0 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
      - PASS
-   * - SS north/scan input setup    139.4 ps, scan_in[4] to u_backend.ref_q[12][10]$_DFF_P_/SI
+   * - SS north/APB output setup   1560.3 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
      - PASS
-   * - SS north/scan input hold     225.9 ps, scan_in[9] to u_return_hop5.merge_data[30]$_DFF_P_/SI
+   * - SS north/APB output hold      90.2 ps, u_apb.prdata_q[10]$_SDFF_PP0_/QN to apb_prdata[10]
      - PASS
-   * - SS north/scan output setup   308.4 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+   * - SS north/scan input setup    208.4 ps, scan_in[6] to u_backend.u_drain.u_reciprocal.triple_q[8][13]$_DFF_P_/SI
      - PASS
-   * - SS north/scan output hold    108.9 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+   * - SS north/scan input hold     193.9 ps, scan_in[8] to u_return_hop4.merge_data[2]$_DFF_P_/SI
      - PASS
-   * - FF west input setup          263.3 ps, alt2_tvalid to u_feed_alt2.skid_beat[7]$_DFFE_PP_/D
+   * - SS north/scan output setup   293.7 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
      - PASS
-   * - FF west input hold            88.7 ps, ref_tdata[58] to u_feed_ref.head_beat[58]$_DFFE_PP_/D
+   * - SS north/scan output hold    116.0 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
      - PASS
-   * - FF west output setup         438.4 ps, u_feed_alt0.ready_q$_DFF_P_/QN to alt0_tready
+   * - FF west input setup          251.9 ps, alt0_tuser[0] to u_feed_alt0.skid_beat[48]$_DFFE_PP_/D
      - PASS
-   * - FF west output hold            9.8 ps, u_feed_alt5.port_reset_q$_DFF_P_/QN to alt5_tready
+   * - FF west input hold            76.1 ps, alt6_tdata[13] to u_feed_alt6.skid_beat[13]$_DFFE_PP_/D
      - PASS
-   * - FF east input setup          239.4 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
+   * - FF west output setup         435.8 ps, u_feed_alt7.ready_q$_DFF_P_/QN to alt7_tready
      - PASS
-   * - FF east input hold            87.4 ps, merged_tready to u_backend.u_drain.reserved_q[0]$_DFF_P_/D
+   * - FF west output hold           10.6 ps, u_feed_alt1.port_reset_q$_DFF_P_/QN to alt1_tready
      - PASS
-   * - FF east output setup         408.2 ps, u_backend.u_drain.u_fifo.out_data_q[41]$_DFF_P_/QN to merged_tdata[41]
+   * - FF east input setup          233.3 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
      - PASS
-   * - FF east output hold            7.1 ps, u_backend.u_drain.u_fifo.out_data_q[13]$_DFF_P_/QN to merged_tdata[13]
+   * - FF east input hold            78.1 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
      - PASS
-   * - FF south input setup         242.2 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
+   * - FF east output setup         373.4 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
      - PASS
-   * - FF south input hold           81.5 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
+   * - FF east output hold           12.5 ps, u_backend.u_drain.u_fifo.out_data_q[52]$_DFF_P_/QN to merged_tdata[52]
      - PASS
-   * - FF south output setup        336.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+   * - FF south input setup         242.1 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
      - PASS
-   * - FF south output hold          17.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
+   * - FF south input hold           81.6 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
      - PASS
-   * - FF north/APB input setup    1384.4 ps, apb_paddr[4] to u_apb.prdata_q[4]$_SDFF_PP0_/D
+   * - FF south output setup        332.3 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - FF north/APB input hold       88.5 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
+   * - FF south output hold          35.9 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - FF north/APB output setup   1765.1 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
+   * - FF north/APB input setup    1324.3 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
      - PASS
-   * - FF north/APB output hold       8.4 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
+   * - FF north/APB input hold       85.3 ps, apb_pwdata[6] to u_apb.staging_window[0][6]$_DFFE_PP_/D
      - PASS
-   * - FF north/scan input setup    407.3 ps, scan_in[15] to u_backend.u_drain.u_reciprocal.triple_q[11][7]$_DFF_P_/SI
+   * - FF north/APB output setup   1755.4 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
      - PASS
-   * - FF north/scan input hold     104.9 ps, scan_in[9] to u_return_hop5.merge_data[30]$_DFF_P_/SI
+   * - FF north/APB output hold       8.9 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
      - PASS
-   * - FF north/scan output setup   511.3 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+   * - FF north/scan input setup    436.2 ps, scan_in[6] to u_backend.u_drain.u_reciprocal.triple_q[8][13]$_DFF_P_/SI
      - PASS
-   * - FF north/scan output hold     49.2 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+   * - FF north/scan input hold     101.5 ps, scan_in[8] to u_return_hop4.merge_data[2]$_DFF_P_/SI
      - PASS
-   * - SS west input setup           18.9 ps, alt1_tvalid to u_feed_alt1.skid_beat[38]$_DFFE_PP_/D
+   * - FF north/scan output setup   510.3 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
      - PASS
-   * - SS west input hold           176.3 ps, ref_tdata[62] to u_feed_ref.head_beat[62]$_DFFE_PP_/D
+   * - FF north/scan output hold     51.5 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
      - PASS
-   * - SS west output setup         308.3 ps, u_feed_alt3.ready_q$_DFF_P_/QN to alt3_tready
-     - PASS
-   * - SS west output hold           49.1 ps, u_feed_ref.port_reset_q$_DFF_P_/QN to ref_tready
-     - PASS
-   * - SS east input setup           19.9 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
-     - PASS
-   * - SS east input hold           168.6 ps, merged_tready to u_backend.u_drain.reserved_q[0]$_DFF_P_/D
-     - PASS
-   * - SS east output setup         277.7 ps, u_backend.u_drain.u_fifo.out_data_q[67]$_DFF_P_/QN to merged_tuser[2]
-     - PASS
-   * - SS east output hold           43.4 ps, u_backend.u_drain.u_fifo.out_data_q[13]$_DFF_P_/QN to merged_tdata[13]
-     - PASS
-   * - SS south input setup          17.8 ps, coarse_tdata[51] to u_backend.u_coarse.g_skid[0].entry_q[51]$_DFF_P_/D
-     - PASS
-   * - SS south input hold          148.2 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
-     - PASS
-   * - SS south output setup        227.3 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - SS south output hold          52.9 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - SS north/APB input setup     765.0 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
-     - PASS
-   * - SS north/APB input hold      132.9 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
-     - PASS
-   * - SS north/APB output setup   1564.7 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
-     - PASS
-   * - SS north/APB output hold      91.2 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
-     - PASS
-   * - SS north/scan input setup    139.4 ps, scan_in[4] to u_backend.ref_q[12][10]$_DFF_P_/SI
-     - PASS
-   * - SS north/scan input hold     225.9 ps, scan_in[9] to u_return_hop5.merge_data[30]$_DFF_P_/SI
-     - PASS
-   * - SS north/scan output setup   308.4 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
-     - PASS
-   * - SS north/scan output hold    108.9 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
-     - PASS
-   * - FF west input setup          263.3 ps, alt2_tvalid to u_feed_alt2.skid_beat[7]$_DFFE_PP_/D
-     - PASS
-   * - FF west input hold            88.7 ps, ref_tdata[58] to u_feed_ref.head_beat[58]$_DFFE_PP_/D
-     - PASS
-   * - FF west output setup         438.4 ps, u_feed_alt0.ready_q$_DFF_P_/QN to alt0_tready
-     - PASS
-   * - FF west output hold            9.8 ps, u_feed_alt5.port_reset_q$_DFF_P_/QN to alt5_tready
-     - PASS
-   * - FF east input setup          238.1 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
-     - PASS
-   * - FF east input hold            88.1 ps, merged_tready to u_backend.u_drain.reserved_q[0]$_DFF_P_/D
-     - PASS
-   * - FF east output setup         396.4 ps, u_backend.u_drain.u_fifo.out_data_q[67]$_DFF_P_/QN to merged_tuser[2]
-     - PASS
-   * - FF east output hold           11.3 ps, u_backend.u_drain.u_fifo.out_data_q[52]$_DFF_P_/QN to merged_tdata[52]
-     - PASS
-   * - FF south input setup         242.2 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
-     - PASS
-   * - FF south input hold           81.5 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
-     - PASS
-   * - FF south output setup        336.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - FF south output hold          17.3 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - FF north/APB input setup    1323.1 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
-     - PASS
-   * - FF north/APB input hold       88.5 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
-     - PASS
-   * - FF north/APB output setup   1757.4 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
-     - PASS
-   * - FF north/APB output hold       8.4 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
-     - PASS
-   * - FF north/scan input setup    407.4 ps, scan_in[15] to u_backend.u_drain.u_reciprocal.triple_q[11][7]$_DFF_P_/SI
-     - PASS
-   * - FF north/scan input hold     104.9 ps, scan_in[9] to u_return_hop5.merge_data[30]$_DFF_P_/SI
-     - PASS
-   * - FF north/scan output setup   511.2 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
-     - PASS
-   * - FF north/scan output hold     49.2 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
-     - PASS
-   * - SS west input setup           18.9 ps, alt1_tvalid to u_feed_alt1.skid_beat[38]$_DFFE_PP_/D
-     - PASS
-   * - SS west input hold           176.3 ps, ref_tdata[62] to u_feed_ref.head_beat[62]$_DFFE_PP_/D
-     - PASS
-   * - SS west output setup         308.3 ps, u_feed_alt3.ready_q$_DFF_P_/QN to alt3_tready
-     - PASS
-   * - SS west output hold           49.1 ps, u_feed_ref.port_reset_q$_DFF_P_/QN to ref_tready
-     - PASS
-   * - SS east input setup           17.9 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
-     - PASS
-   * - SS east input hold           158.9 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
-     - PASS
-   * - SS east output setup         200.3 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
-     - PASS
-   * - SS east output hold           43.5 ps, u_backend.u_drain.u_fifo.out_data_q[13]$_DFF_P_/QN to merged_tdata[13]
-     - PASS
-   * - SS south input setup          17.8 ps, coarse_tdata[51] to u_backend.u_coarse.g_skid[0].entry_q[51]$_DFF_P_/D
-     - PASS
-   * - SS south input hold          148.2 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
-     - PASS
-   * - SS south output setup        226.5 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - SS south output hold          84.3 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - SS north/APB input setup     765.0 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
-     - PASS
-   * - SS north/APB input hold      132.9 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
-     - PASS
-   * - SS north/APB output setup   1564.7 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
-     - PASS
-   * - SS north/APB output hold      91.2 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
-     - PASS
-   * - SS north/scan input setup    139.4 ps, scan_in[4] to u_backend.ref_q[12][10]$_DFF_P_/SI
-     - PASS
-   * - SS north/scan input hold     225.9 ps, scan_in[9] to u_return_hop5.merge_data[30]$_DFF_P_/SI
-     - PASS
-   * - SS north/scan output setup   308.4 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
-     - PASS
-   * - SS north/scan output hold    108.9 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
-     - PASS
-   * - FF west input setup          263.3 ps, alt2_tvalid to u_feed_alt2.skid_beat[7]$_DFFE_PP_/D
-     - PASS
-   * - FF west input hold            88.7 ps, ref_tdata[58] to u_feed_ref.head_beat[58]$_DFFE_PP_/D
-     - PASS
-   * - FF west output setup         438.4 ps, u_feed_alt0.ready_q$_DFF_P_/QN to alt0_tready
-     - PASS
-   * - FF west output hold            9.8 ps, u_feed_alt5.port_reset_q$_DFF_P_/QN to alt5_tready
-     - PASS
-   * - FF east input setup          237.3 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
-     - PASS
-   * - FF east input hold            77.8 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
-     - PASS
-   * - FF east output setup         363.0 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
-     - PASS
-   * - FF east output hold           11.2 ps, u_backend.u_drain.u_fifo.out_data_q[52]$_DFF_P_/QN to merged_tdata[52]
-     - PASS
-   * - FF south input setup         242.2 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
-     - PASS
-   * - FF south input hold           81.5 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
-     - PASS
-   * - FF south output setup        336.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - FF south output hold          33.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - FF north/APB input setup    1323.1 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
-     - PASS
-   * - FF north/APB input hold       88.5 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
-     - PASS
-   * - FF north/APB output setup   1757.4 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
-     - PASS
-   * - FF north/APB output hold       8.4 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
-     - PASS
-   * - FF north/scan input setup    407.4 ps, scan_in[15] to u_backend.u_drain.u_reciprocal.triple_q[11][7]$_DFF_P_/SI
-     - PASS
-   * - FF north/scan input hold     104.9 ps, scan_in[9] to u_return_hop5.merge_data[30]$_DFF_P_/SI
-     - PASS
-   * - FF north/scan output setup   511.2 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
-     - PASS
-   * - FF north/scan output hold     49.2 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+   * - valid cases: low_power_netlist
      - PASS
    * - valid cases: valid_netlist
      - PASS
    * - valid cases: saturated_rtl fails at all 7 pixel resets and at the read during the reset
      - PASS
    * - valid cases: saturated_netlist fails at all 7 pixel resets and at the read during the reset
+     - PASS
+   * - macro power: macro_power_mw is the 8 tiles and 14 register files within 0.005 mW, and the rest is the top's own cells
      - PASS
