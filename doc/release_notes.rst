@@ -11,8 +11,11 @@ clock tree. All keep release 1.0's tile and outline.
 Release 1.3
 -----------
 
-Hand-off commit: the commit that holds run I's record (``make signoff`` in
-a fresh clone of commit d002a14, ``runs/signoff_table.rst``).
+Hand-off commit: 2566c81, which holds run I's record (``make signoff`` in a
+fresh clone of commit d002a14, ``runs/signoff_table.rst``). At that commit
+the tile passes under the release bars (``runs/release_1.3.txt``); release
+1.3's top was not run under them, since its open goal fails them by rule.
+Release 1.2's top passes its whole sign-off again in run I's build.
 
 Release 1.3 is release 1.2 with less power in the top's own cells, made as
 an ECO on release 1.2's routed top after its patch and before fill

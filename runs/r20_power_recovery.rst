@@ -449,6 +449,13 @@ What was not run
 - Glitch power: the sign-off's activity comes from a run without cell
   delays. Downsizing and buffer removal change delays, so their effect on
   glitches is not in any figure.
+- ``signoff run --release`` on release 1.3's configuration: its open goal
+  fails the release bars by rule. The tile's release run passed at commit
+  2566c81 (``runs/release_1.3.txt``), and release 1.2's whole run passed
+  again in run I's build.
+- ``make signoff-top`` and ``make signoff-saturated`` (releases 1.0.1 and
+  1.1) were not run again in run I's build, and ``make checks-older`` was
+  not run there.
 - A saving on a register file's clock pin: the 0.025 mW by which their
   Liberty power fell (sharper or softer clock edges at their pins) counts
   toward nothing.
