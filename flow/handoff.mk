@@ -134,6 +134,22 @@ $(eval $(call patched_top_views,margaret_mfnr_saturated,$(ECO)))
 $(eval $(call patched_top_views,margaret_mfnr_valid_reset,$(VALID_ECO)))
 $(eval $(call patched_top_views,margaret_mfnr_low_power,$(LOW_POWER)))
 
+# release 2.0's top, and its spare-cell table from the spare-cell check
+HANDOFF_SPARE := $(HANDOFF)/margaret_mfnr_spare
+$(eval $(call patched_top_views,margaret_mfnr_spare,$(SPARE)))
+
+$(call handoff_work,$(HANDOFF_SPARE)/spare_cells.txt).stamp: handoff-inputs $(HANDOFF_TILE)/merge_tile.lef
+	$(call handoff_stamp,spare cells,$(SPARE)/final.def $(SPARE)/spare_cells.txt $(SPARE)/scan_chains.txt \
+	  $(REGFILE_LEFS) scripts/spare_check.tcl flow/top/islands.tcl flow/top/settings.tcl flow/common.tcl)
+
+$(HANDOFF_SPARE)/spare_cells.txt: $(call handoff_work,$(HANDOFF_SPARE)/spare_cells.txt).stamp
+	@mkdir -p $(@D)
+	@echo "handoff: $@, log in $(call handoff_work,$@).log"
+	@SPARE_DEF=$(SPARE)/final.def SPARE_LIST=$(SPARE)/spare_cells.txt SPARE_CHAINS=$(SPARE)/scan_chains.txt \
+	  SPARE_TABLE=$@.new MACRO_LEFS="$(HANDOFF_TOP_MACROS)" $(OPENROAD) scripts/spare_check.tcl \
+	  > $(call handoff_work,$@).log 2>&1 || { grep -E 'FAIL|Error' $(call handoff_work,$@).log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
 # Reports of the project's checks on the routed levels
 # A report is kept whatever its verdict, and make handoff fails on any FAIL line in it.
 $(call handoff_work,$(HANDOFF_TILE)/stage_report.txt).stamp: handoff-inputs
@@ -183,14 +199,16 @@ $(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt: $(call han
 
 HANDOFF_REPORTS := $(HANDOFF_TILE)/stage_report.txt $(HANDOFF_TILE)/fanout_report.txt $(HANDOFF_TOP)/fanout_report.txt \
 	$(HANDOFF_ECO)/fanout_report.txt $(HANDOFF_VALID)/fanout_report.txt $(HANDOFF_LOW_POWER)/fanout_report.txt \
+	$(HANDOFF_SPARE)/fanout_report.txt \
 	$(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt
 
-HANDOFF_LEVELS := merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset margaret_mfnr_low_power
+HANDOFF_LEVELS := merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset margaret_mfnr_low_power \
+	margaret_mfnr_spare
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
 	$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v .pg.v $(HANDOFF_MODES:%=.%.sdc) \
 	  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)))
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS)
+handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF_SPARE)/spare_cells.txt
 	@status=0; \
 	for report in $(HANDOFF_REPORTS); do \
 	  grep -q '^PASS' $$report || { echo "FAIL  $$report has no verdict"; status=1; }; \
@@ -201,7 +219,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS)
 	exit $$status
 
 # Copy the abstracts and timing models of each level to their committed places
-HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).lef $(HANDOFF_CORNERS:%=$(level)/$(level)_%.lib))
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).lef $(HANDOFF_CORNERS:%=$(level)/$(level)_%.lib)) \
+	margaret_mfnr_spare/spare_cells.txt
 
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@for view in $(HANDOFF_VIEWS); do mkdir -p $(VIEWS)/$$(dirname $$view); cp $(HANDOFF)/$$view $(VIEWS)/$$view; done

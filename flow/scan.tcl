@@ -17,6 +17,29 @@ proc matches_any {name patterns} {
   return 0
 }
 
+# Spare flip-flops, which stay off the chains until a fix uses them, from the
+# level's list of spare cells (lines "cell NAME MASTER ISLAND")
+set ::scan_spares [dict create]
+proc read_spare_list {filename} {
+  set channel [open $filename]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] eq "cell"} {
+      dict set ::scan_spares [lindex $line 1] 1
+      incr count
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    error "no spare cell in $filename"
+  }
+  puts "spare cells: $count in $filename, kept off the scan swap and the chains"
+}
+
+proc is_spare {inst} {
+  return [dict exists $::scan_spares [$inst getName]]
+}
+
 # Rebuild every DFFHQ flop as its scan twin under the same name. SDFH has
 # only QN, so a flop with Q gets an inverter that restores Q for its loads.
 proc swap_scan_flops {block enable_port exclude} {
@@ -31,7 +54,8 @@ proc swap_scan_flops {block enable_port exclude} {
   set inverted 0
   set excluded 0
   foreach inst [$block getInsts] {
-    if {![regexp {^DFFHQ(N?)x([1-4])_ASAP7_75t_(SL|R|L)$} [[$inst getMaster] getName] -> has_qn drive flavour]} {
+    if {![regexp {^DFFHQ(N?)x([1-4])_ASAP7_75t_(SL|R|L)$} [[$inst getMaster] getName] -> has_qn drive flavour]
+        || [is_spare $inst]} {
       continue
     }
     set name [$inst getName]
@@ -153,7 +177,7 @@ proc release_port {net} {
 proc scan_flop_places {block} {
   set flops {}
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![is_spare $inst]} {
       lappend flops [concat $inst [inst_centre $inst]]
     }
   }

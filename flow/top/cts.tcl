@@ -406,6 +406,19 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep repair off the spare flip-flops of release 2.0 now that the tree is
+# built; the tree builder stops on a dont_touch sink, so they had none before
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+if {$spare_flops > 0} {
+  puts "spare flip-flops: $spare_flops set dont_touch after the tree"
+}
+
 # Hold the clock cells where they stand through repair and legalizing
 detailed_placement
 foreach inst [$block getInsts] {

@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
-open_corners eco $::env(SDC)
+# The stage before fill: the timing ECO, or the last power recovery stage
+# where a level runs them (release 2.0)
+open_corners [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}] $::env(SDC)
 set_propagated_clock [all_clocks]
 set report [file join $build_root $level final_timing.rpt]
 file delete $report

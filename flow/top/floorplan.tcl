@@ -201,4 +201,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Release 2.0's islands of spare cells
+if {$spare_islands} {
+  source [file join [file dirname [info script]] islands.tcl]
+  build_islands
+}
+
 save_stage $level floorplan

@@ -10,7 +10,9 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-set lp_level margaret_mfnr_low_power
+# The level whose stages these are: release 1.3 by default, or release 2.0,
+# which runs the same stages on its own routed top after the output hold stage
+set lp_level [expr {[info exists ::env(LP_LEVEL)] ? $::env(LP_LEVEL) : "margaret_mfnr_low_power"}]
 set report [file join $build_root $lp_level $::env(LP_STAGE)_timing.rpt]
 file delete $report
 

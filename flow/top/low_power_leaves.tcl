@@ -114,11 +114,14 @@ dict for {name master} $tried {
 lassign [lp_changes] resized removed added
 lp_route $resized {}
 
+# Rounds of putting back: each put-back shifts its neighbours' arrivals, so a
+# few rounds may follow (release 1.3 settled in three, release 2.0 needs more)
+set leaf_rounds 16
 set round 0
 while {1} {
   incr round
-  if {$round > 3} {
-    error "leaves: leaf buffers still put back after three rounds"
+  if {$round > $leaf_rounds} {
+    error "leaves: leaf buffers still put back after $leaf_rounds rounds"
   }
   set spef [file join $build_root $lp_level leaves_trial$round.spef]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults

@@ -16,7 +16,9 @@ source [file join [file dirname [info script]] low_power.tcl]
 # sign-off's (48.3 against 57.7 ps)
 set resize_setup_margin 40
 
-lp_open margaret_mfnr_valid_reset patch
+# Release 1.3 starts from release 1.2's patched top; release 2.0 names its own
+# routed top after the output hold stage in LP_START
+lp_open {*}[expr {[info exists ::env(LP_START)] ? $::env(LP_START) : {margaret_mfnr_valid_reset patch}}]
 log_line $report "resize: [lp_hold_kept] cells held, and [lp_hold_input_cones] more between the input ports and their registers"
 lp_start_routing
 repair_timing -recover_power 100 -setup_margin $resize_setup_margin -skip_vt_swap -skip_cell_moves \

@@ -204,7 +204,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set adopted 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [string match TAPCELL* [$master getName]]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set group [neighbour_group $inst]
@@ -223,6 +224,9 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 
 # Put a strip of top flops ahead of the tile chains of each top chain
 set flavour [expr {"R" in $flavours ? "R" : [lindex $flavours 0]}]
+if {$spare_islands} {
+  read_spare_list $spare_list
+}
 set chains [stitch_top_chains $block $scan_chain_count $scan_in_port $sync_first_stage $flavour]
 write_scan_chains $chains [file join $build_root $level scan_chains.txt]
 
@@ -554,7 +558,7 @@ keep_in_spine $places
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst getGroup] eq "NULL" && ![$master isBlock] && ![string match TAPCELL* [$master getName]]
-      && [$inst getPlacementStatus] ne "FIRM"} {
+      && [$inst getPlacementStatus] ne "FIRM" && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     join_region $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
   }

@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db [stage_file $level floorplan odb]
 set block [ord::get_db_block]
 
+if {$spare_islands} {
+  read_spare_list $spare_list
+}
 swap_scan_flops $block $scan_enable_port $scan_exclude
 
 # Report what the swap added to the cell area

@@ -1,7 +1,10 @@
 # Top layout settings
 
 set design margaret_mfnr
-set level margaret_mfnr
+# The level names the build folder. Release 2.0 runs the same stages as
+# margaret_mfnr_spare, with islands of spare cells (islands.tcl).
+set level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "margaret_mfnr"}]
+set spare_islands [expr {$level eq "margaret_mfnr_spare"}]
 set tile_level merge_tile
 
 # Outline
@@ -95,3 +98,22 @@ set broadcast_reach 30.0
 set hop_share 0.78
 set apb_south 150.0
 set output_reach 28.0
+
+# Spare-cell islands of release 2.0 (islands.tcl)
+# Grid pitch by region: 10 um over the east band, where both functional fixes
+# so far lay, and 20 um over the west band, the spine and the strips north and
+# south of the tile array. The column channels get no islands.
+set spare_pitch {east 10.0 west 20.0 spine 20.0 north 20.0 south 20.0}
+# Cells of an island by kind, in the order they stand in its rows
+set spare_kinds {
+  INVx2 3 BUFx2 1 BUFx4f 1 HB1xp67 2 NAND2xp5 2 NOR2xp33 2 NAND3xp33 1 NOR3xp33 1
+  AOI21xp5 2 OAI21xp5 2 AOI22xp5 1 OAI22xp5 1 AO22x1 1 XOR2xp5 1 XNOR2xp5 1 SDFHx1 2
+}
+set spare_tie TIELOx1
+set spare_ties 5
+set spare_tie_fanout 12
+# Rows an island spans
+set spare_rows 3
+# The one list of spare cells, written by the floorplan and read by the scan
+# swap and stitching, the floorplan check and the spare-cell check
+set spare_list [file join $build_root $level spare_cells.txt]
