@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
-set settings_file [file join $repo_dir flow [dict get {merge_tile tile margaret_mfnr top} $level] settings.tcl]
+set settings_file [file join $repo_dir flow [dict get {merge_tile tile margaret_mfnr top margaret_mfnr_spare top} $level] settings.tcl]
 set failures 0
 
 proc report {name passed detail} {
@@ -30,6 +30,8 @@ proc require_file {path} {
 require_file $settings_file
 require_file $def_file
 source $settings_file
+# the top's settings name their own level; the check's level stands
+set level $::env(CHECK_LEVEL)
 set macro_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : {}}]
 foreach lef $macro_lefs {
   require_file $lef
@@ -156,6 +158,35 @@ proc check_pin_sides {sides} {
 # Follow a chain back from its output through buffers, inverters and scan
 # flops. A hardened block is passed from a scan output to the same bit of its
 # scan input.
+# The port that drives a net through buffers and inverters, or {}
+proc port_behind {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+
+# The chain's input of a gate that holds a block's scan input low outside
+# shift: an AND2 with one input from the scan enable or test mode port
+proc scan_gate_input {inst} {
+  set a [[$inst findITerm A] getNet]
+  set b [[$inst findITerm B] getNet]
+  if {[port_behind $a] in {scan_en test_mode}} {
+    return $b
+  }
+  if {[port_behind $b] in {scan_en test_mode}} {
+    return $a
+  }
+  return NULL
+}
+
 proc trace_chain {out_name in_name first_stage_pattern} {
   set net [[$::block findBTerm $out_name] getNet]
   set flops 0
@@ -195,6 +226,10 @@ proc trace_chain {out_name in_name first_stage_pattern} {
       lappend ::chained [$inst getName]
       incr flops
       set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DLL* $master_name] && [string match *lockup* [$inst getName]]} {
+      set net [[$inst findITerm D] getNet]
+    } elseif {[regexp {^AND2} $master_name] && [set through [scan_gate_input $inst]] ne "NULL"} {
+      set net $through
     } elseif {[$master isBlock] && [regexp {^(.*)\[([0-9]+)\]$} $pin -> bus bit] && [string match *out* $bus]} {
       incr segments
       set net [[$inst findITerm "[string map {out in} $bus]\[$bit\]"] getNet]
@@ -205,7 +240,36 @@ proc trace_chain {out_name in_name first_stage_pattern} {
   return [list 0 "$out_name: no end found"]
 }
 
+# Spare flip-flops of the level's list of spare cells (CHECK_SPARES), which
+# stay off the chains while their D is on a tie cell. A spare whose D is
+# taken by a fix counts as any scan flop: on exactly one chain, its SE on the
+# enable tree.
+proc idle_spare {inst} {
+  if {![dict exists $::spare_names [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  return [string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
 proc check_scan {count in_port out_port first_stage_pattern exclude enable_port max_fanout} {
+  set ::spare_names [dict create]
+  if {[info exists ::env(CHECK_SPARES)]} {
+    require_file $::env(CHECK_SPARES)
+    set channel [open $::env(CHECK_SPARES)]
+    foreach line [split [read $channel] "\n"] {
+      if {[lindex $line 0] eq "cell"} {
+        dict set ::spare_names [lindex $line 1] 1
+      }
+    }
+    close $channel
+    if {[dict size $::spare_names] == 0} {
+      report "spare list" 0 "no spare cell in $::env(CHECK_SPARES)"
+    }
+  }
   set ::chained {}
   for {set index 0} {$index < $count} {incr index} {
     set out_name "$out_port\[$index\]"
@@ -220,6 +284,7 @@ proc check_scan {count in_port out_port first_stage_pattern exclude enable_port 
 
   # Every flop but the excluded synchronizers is a scan flop on exactly one chain
   set scan_flops 0
+  set idle_spares 0
   set plain {}
   set seen [dict create]
   foreach name $::chained {
@@ -229,7 +294,9 @@ proc check_scan {count in_port out_port first_stage_pattern exclude enable_port 
   set unchained {}
   foreach inst [$::block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name]} {
+    if {[string match SDFH* $master_name] && [idle_spare $inst]} {
+      incr idle_spares
+    } elseif {[string match SDFH* $master_name]} {
       incr scan_flops
       if {![dict exists $seen [$inst getName]]} {
         lappend unchained [$inst getName]
@@ -249,7 +316,7 @@ proc check_scan {count in_port out_port first_stage_pattern exclude enable_port 
   report "scan flops" [expr {[llength $plain] == 0}] \
     "$scan_flops scan flops, [llength $plain] plain flops outside the synchronizers [lrange $plain 0 2]"
   report "scan chains complete" [expr {[llength $unchained] == 0 && $repeated == 0 && $scan_flops > 0}] \
-    "[llength $unchained] scan flops on no chain, $repeated on two"
+    "[llength $unchained] scan flops on no chain, $repeated on two, $idle_spares unused spare flip-flops off the chains"
 
   # The enable reaches every scan flop through a tree of buffers and inverter pairs
   set widest 0
@@ -269,7 +336,7 @@ proc check_scan {count in_port out_port first_stage_pattern exclude enable_port 
           lappend queue [list [[$inst findITerm Y] getNet] $parity]
         } elseif {[string match INV* $master_name]} {
           lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
-        } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master_name]} {
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master_name] && ![idle_spare $inst]} {
           if {$parity} {
             incr inverted
           } else {
@@ -374,8 +441,8 @@ if {$level eq "merge_tile"} {
     $scan_enable_port $scan_max_fanout
 }
 
-# Top
-if {$level eq "margaret_mfnr"} {
+# Top, and release 2.0's top with its islands
+if {$level in {margaret_mfnr margaret_mfnr_spare}} {
   set aspect [expr {$die_width / $die_height}]
   report "aspect ratio" [expr {$aspect_ratio == 2.0 && abs($aspect / 2.0 - 1.0) <= 0.02}] \
     [format "die %.2f x %.2f um, width over height %.3f, target 2" $die_width $die_height $aspect]
@@ -385,6 +452,22 @@ if {$level eq "margaret_mfnr"} {
   }
 
   # Return whether a placement blockage covers a box
+  # Logic cells that overlap a box; taps, end caps and fill may stand in a halo
+  proc cells_within {x1 y1 x2 y2} {
+    set found {}
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+      }
+      lassign [box_list [$inst getBBox]] cx1 cy1 cx2 cy2
+      if {$cx2 > $x1 && $cx1 < $x2 && $cy2 > $y1 && $cy1 < $y2} {
+        lappend found [$inst getName]
+      }
+    }
+    return $found
+  }
+
   proc blocked {x1 y1 x2 y2} {
     set slack [expr {round(0.01 * $::dbu)}]
     foreach blockage [$::block getBlockages] {
@@ -518,8 +601,12 @@ if {$level eq "margaret_mfnr"} {
       lappend blind [format "%s %s %.1f" [$inst getName] $side $room]
     }
     lassign [box_list [$inst getBBox]] x1 y1 x2 y2
-    if {![blocked [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]} {
-      lappend bare [$inst getName]
+    # rows stop row_halo_x beside a memory, where its pins face the logic, and
+    # sram_halo north and south of it
+    set side_halo [expr {round($row_halo_x * $dbu)}]
+    set intruders [cells_within [expr {$x1 - $side_halo}] [expr {$y1 - $halo}] [expr {$x2 + $side_halo}] [expr {$y2 + $halo}]]
+    if {[llength $intruders] > 0} {
+      lappend bare "[$inst getName] ([llength $intruders] cells, [lindex $intruders 0])"
     }
     set name [$inst getName]
     if {([string match u_replay_* $name] && $x2 > [$die xMin] + round($west_band * $dbu)) ||
@@ -529,7 +616,7 @@ if {$level eq "margaret_mfnr"} {
   }
   report "memory orientations" [expr {[llength $illegal] == 0}] "illegal for their LEF symmetry: $illegal"
   report "memory pins face logic" [expr {[llength $blind] == 0}] "pin edges with under 5 um of room: $blind"
-  report "memory halos" [expr {[llength $bare] == 0}] "without a $sram_halo um blockage: $bare"
+  report "memory halos" [expr {[llength $bare] == 0}] "with a logic cell within $row_halo_x um east or west or $sram_halo um north or south: $bare"
   report "memory bands" [expr {[llength $astray] == 0}] "replay west, others east; astray: $astray"
 
   set east_column {}

@@ -29,7 +29,8 @@ check-slvt:
 	  $(addprefix margaret_mfnr=,$(call latest_def,$(TOP))) \
 	  $(if $(wildcard $(ECO)/final.def),margaret_mfnr_saturated=$(ECO)/final.def) \
 	  $(if $(wildcard $(VALID_ECO)/final.def),margaret_mfnr_valid_reset=$(VALID_ECO)/final.def) \
-	  $(if $(wildcard $(LOW_POWER)/final.def),margaret_mfnr_low_power=$(LOW_POWER)/final.def)
+	  $(if $(wildcard $(LOW_POWER)/final.def),margaret_mfnr_low_power=$(LOW_POWER)/final.def) \
+	  $(if $(wildcard $(SPARE)/final.def),margaret_mfnr_spare=$(SPARE)/final.def)
 
 # Starting utilization, aspect ratios and channels of the latest layouts
 check-outline:
@@ -167,7 +168,8 @@ check-ports:
 
 # Timing models of the tile and the tops against their routed layouts at every corner
 MODEL_VIEWS ?= $(HANDOFF)
-MODEL_LEVELS ?= merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset margaret_mfnr_low_power
+MODEL_LEVELS ?= merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset margaret_mfnr_low_power \
+	margaret_mfnr_spare
 MODEL_INPUTS = $(foreach level,$(MODEL_LEVELS),$(HANDOFF)/$(level)/$(level).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
 	  $(if $(filter $(HANDOFF),$(MODEL_VIEWS)),$(HANDOFF)/$(level)/$(level)_$(corner).lib)))
@@ -257,6 +259,7 @@ endef
 $(eval $(call patched_checks,saturated,margaret_mfnr_saturated,$(ECO),$(ECO_SRC),$(ECO_SIM_FILES),the patched top))
 $(eval $(call patched_checks,valid,margaret_mfnr_valid_reset,$(VALID_ECO),$(VALID_SRC),$(VALID_SIM_FILES),release 1.2's top))
 $(eval $(call patched_checks,low-power,margaret_mfnr_low_power,$(LOW_POWER),$(VALID_SRC),$(VALID_SIM_FILES),release 1.3's top))
+$(eval $(call patched_checks,spare,margaret_mfnr_spare,$(SPARE),$(VALID_SRC),$(VALID_SIM_FILES),release 2.0's top))
 
 # Count the cells that overlap the repeater channels of a routed top, which
 # are meant for the planned repeaters and column buffers alone
@@ -307,3 +310,88 @@ valid-cases-on-low-power-netlist: $(VALID_SRC)/applied $(VALID_CELL_MODELS)
 	$(call def_netlist,$(LOW_POWER)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_final.v,$(CHECKS_TOP_LEFS))
 	$(call valid_cases_run,low_power_netlist,$(call valid_netlist_files,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_final.v,$(VALID_SRC)))
 	$(call valid_cases_passed,low_power_netlist,$(VALID_CASES)/low_power_netlist/sim.log,$$(cat $(VALID_CASES)/low_power_netlist/exit_status))
+
+# Release 2.0's own checks: the spare cells, the floorplan and scan structure,
+# the channels, the broadcast fanout, the tile masters, and release 1.2's
+# reset cases on its routed netlist
+SPARE_CHECK_ENV = SPARE_LIST=$(SPARE)/spare_cells.txt SPARE_CHAINS=$(SPARE)/scan_chains.txt MACRO_LEFS="$(CHECKS_TOP_LEFS)"
+.PHONY: check-spares check-spares-fails check-floorplan-spare check-outline-spare check-fanout-spare check-latency-spare \
+	valid-cases-on-spare-netlist checks-spare
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.0's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	@echo "spare cells: release 2.0's top, log in $(CHECKS_DIR)/spares/final.log"
+	@SPARE_DEF=$(SPARE)/final.def SPARE_TABLE=$(CHECKS_DIR)/spares/spare_cells.txt $(SPARE_CHECK_ENV) \
+	  $(OPENROAD) scripts/spare_check.tcl > $(CHECKS_DIR)/spares/final.log 2>&1; status=$$?; \
+	grep -E '^(spare|column|[a-z -]+ +(PASS|FAIL))' $(CHECKS_DIR)/spares/final.log; \
+	grep -q '^spare cells: 0 failed' $(CHECKS_DIR)/spares/final.log && [ $$status -eq 0 ]
+
+# The spare-cell check on bad inputs, each of which it must fail with the
+# named items: a spare flip-flop whose D a fix took, off every chain (the
+# floorplan check must fail it too); nine islands taken out of the list,
+# which leaves their cells unlisted and the band around them beyond the
+# pitch; a spare inverter's output on a net
+check-spares-fails:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.0's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	@$(PYTHON) scripts/spare_bad_inputs.py --def $(SPARE)/final.def --spares $(SPARE)/spare_cells.txt \
+	  --out $(CHECKS_DIR)/spares/bad
+	@status=0; \
+	for case in used_flop dropped_island driven_output; do \
+	  def=$(CHECKS_DIR)/spares/bad/$$case.def; list=$(CHECKS_DIR)/spares/bad/$$case.txt; \
+	  log=$(CHECKS_DIR)/spares/bad_$$case.log; \
+	  SPARE_DEF=$$def SPARE_LIST=$$list SPARE_CHAINS=$(SPARE)/scan_chains.txt MACRO_LEFS="$(CHECKS_TOP_LEFS)" \
+	    SPARE_TABLE=$(CHECKS_DIR)/spares/bad_$$case.table $(OPENROAD) scripts/spare_check.tcl > $$log 2>&1; \
+	  code=$$?; \
+	  expected=$$(cat $(CHECKS_DIR)/spares/bad/$$case.expect); \
+	  failed=$$(sed -n 's/^\([a-z -]*[a-z]\) *FAIL .*/\1/p' $$log | LC_ALL=C sort | tr '\n' ',' | sed 's/,$$//'); \
+	  if [ $$code -ne 0 ] && [ "$$failed" = "$$expected" ]; then \
+	    echo "PASS  spare check fails on $$case: $$failed"; \
+	  else \
+	    echo "FAIL  spare check on $$case: exit $$code, failed items '$$failed', expected '$$expected', see $$log"; status=1; \
+	  fi; \
+	done; \
+	log=$(CHECKS_DIR)/spares/bad_used_flop_floorplan.log; \
+	CHECK_LEVEL=margaret_mfnr_spare CHECK_DEF=$(CHECKS_DIR)/spares/bad/used_flop.def CHECK_SPARES=$(SPARE)/spare_cells.txt \
+	  MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; code=$$?; \
+	failed=$$(sed -n 's/^\([a-z -]*[a-z]\) *FAIL .*/\1/p' $$log | LC_ALL=C sort | tr '\n' ',' | sed 's/,$$//'); \
+	if [ $$code -ne 0 ] && [ "$$failed" = "scan chains complete,scan enable tree" ]; then \
+	  echo "PASS  floorplan check fails on used_flop: $$failed"; \
+	else \
+	  echo "FAIL  floorplan check on used_flop: exit $$code, failed items '$$failed', see $$log"; status=1; \
+	fi; \
+	exit $$status
+
+# Floorplan, pins, memories, taps and scan structure of release 2.0's latest
+# layout (placed in CI, routed in make signoff), with the unused spare
+# flip-flops off the chains
+check-floorplan-spare:
+	@mkdir -p $(CHECKS_DIR)/outline
+	@test -n "$(call latest_def,$(SPARE))" || { echo "FAIL  floorplan: release 2.0's top has no layout"; exit 1; }
+	@echo "floorplan: release 2.0's top in $(call latest_def,$(SPARE)), log in $(CHECKS_DIR)/outline/spare_floorplan.log"
+	@CHECK_LEVEL=margaret_mfnr_spare CHECK_DEF=$(call latest_def,$(SPARE)) CHECK_SPARES=$(SPARE)/spare_cells.txt \
+	  MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/outline/spare_floorplan.log 2>&1; \
+	status=$$?; grep -E 'FAIL|failed' $(CHECKS_DIR)/outline/spare_floorplan.log; \
+	grep -q '^0 failed' $(CHECKS_DIR)/outline/spare_floorplan.log && [ $$status -eq 0 ]
+
+# Column channels and spine of the routed top, and the cells in the channels
+check-outline-spare:
+	@mkdir -p $(CHECKS_DIR)/outline
+	@OUTLINE_LEVEL=margaret_mfnr_spare OUTLINE_DEF=$(SPARE)/final.def MACRO_LEFS="$(CHECKS_TOP_LEFS)" \
+	  $(OPENROAD) scripts/outline.tcl > $(CHECKS_DIR)/outline/spare_channels.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/outline/spare_channels.log; [ $$status -eq 0 ]
+	@$(MAKE) --no-print-directory count-channel-cells CHANNEL_LEVEL_DIR=$(SPARE)
+
+check-fanout-spare:
+	@PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(SPARE)/final.def $(addprefix --lef ,$(CHECKS_TOP_LEFS))
+
+# One master for all eight tiles in release 2.0's routed top
+check-latency-spare:
+	@PYTHONPATH=scripts $(PYTHON) scripts/tile_masters.py $(SPARE)/synth.v $(SPARE)/final.def
+
+valid-cases-on-spare-netlist: $(VALID_SRC)/applied $(VALID_CELL_MODELS)
+	@test -f $(SPARE)/final.def || { echo "FAIL  valid cases: release 2.0's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	$(call def_netlist,$(SPARE)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_spare_final.v,$(CHECKS_TOP_LEFS))
+	$(call valid_cases_run,spare_netlist,$(call valid_netlist_files,$(CHECKS_DIR)/netlists/margaret_mfnr_spare_final.v,$(VALID_SRC)))
+	$(call valid_cases_passed,spare_netlist,$(VALID_CASES)/spare_netlist/sim.log,$$(cat $(VALID_CASES)/spare_netlist/exit_status))

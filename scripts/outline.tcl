@@ -64,7 +64,7 @@ if {$level eq "merge_tile"} {
 }
 
 # Channels between the tiles
-if {$level eq "margaret_mfnr"} {
+if {[string match margaret_mfnr* $level]} {
   set tiles {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "merge_tile"} {

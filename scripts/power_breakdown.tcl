@@ -197,6 +197,7 @@ proc hierarchy_of {name} {
     max_length*             {top level: repair buffers}
     unbuffer_restore*       {top level: repair buffers}
     hold*                   {top level: hold cells}
+    spare_*                 {top level: spare cells}
   } {
     if {[string match $pattern $name]} {
       return $group
@@ -214,6 +215,9 @@ proc group_of {inst name master clock_driver} {
     return tiles
   }
   set cell [$master getName]
+  if {[string match spare_* $name]} {
+    return {spare cells}
+  }
   if {$clock_driver || [string match ICG* $cell]} {
     return {clock network}
   }

@@ -17,7 +17,8 @@ import json
 import sys
 from collections import defaultdict
 
-GROUPS = ["clock network", "registers", "combinational", "buffers and repeaters", "hold cells"]
+# spare cells (release 2.0's islands) are listed only where a table holds them
+GROUPS = ["clock network", "registers", "combinational", "buffers and repeaters", "hold cells", "spare cells"]
 MACROS = ["tiles", "register files"]
 COLUMNS = ["instance", "cell", "group", "hierarchy", "net", "internal_w", "switching_w", "leakage_w"]
 
@@ -72,6 +73,8 @@ def rst_table(title, header, lines):
 def kind_lines(totals, order, total):
     lines = []
     for name in order:
+        if name == "spare cells" and name not in totals:
+            continue
         count, internal, switching, leakage = totals.get(name, [0, 0.0, 0.0, 0.0])
         whole = internal + switching + leakage
         lines.append([name, count, f"{internal:.3f}", f"{switching:.3f}", f"{leakage:.3f}", f"{whole:.3f}",
