@@ -340,3 +340,65 @@ sign-off configuration.
        given at their workload figure and allowance.
      - the idle and shift tables of ``runs/r19_power_breakdown.rst`` and
        *MARGARET-MFNR integration*, section *Power*
+   * - DR-26
+     - About 200 spare flip-flops with the clock pin on a tie cell are
+       unclocked registers. The sign-off's ``constrained`` check fails in
+       both modes, and the project's flat timing stops at its clock-pin
+       item. An early run of the synthesized netlist, which holds no spares,
+       does not show it.
+     - serious
+     - The spare flip-flops' clock pins join ``clk_pix`` in the floorplan,
+       before the tree is built, so the tree gives each one a leaf. They
+       count in insertion, skew and power, and the own-power goal carries
+       an allowance for them.
+     - the timing checks of release 2.0's sign-off, the flat timing of its
+       hierarchy (``make check-flat-timing-spare``, every one of the 39,858
+       clock pins), the spare-cell check's clock item, and the early run on
+       release 2.0's placed layout in ``make check``
+   * - DR-27
+     - Release 1.1's three new registers were scan flip-flops on chain 2.
+       Made in metal with non-scan spares, they would be on no chain. The
+       scan swap ignores ``dont_touch``, and an exclude list that also
+       exempts spares from the floorplan check's scan item lets a used spare
+       off every chain pass.
+     - serious
+     - Spare flip-flops are ``SDFHx1`` with D, SI and SE tied low. One list
+       of spare cells, written by the floorplan, is read by the scan swap,
+       the chain stitching, the floorplan check and the spare-cell check. A
+       spare flip-flop counts as unused only while its D is on a tie; a used
+       one must be on exactly one chain with SE on the enable tree.
+     - ``make check-spares-fails``: the spare-cell check and the floorplan
+       check both fail on a spare flip-flop whose D is moved to a functional
+       net; scan shift through all 16 chains of release 2.0
+       (``make check-scan-spare``)
+   * - DR-28
+     - The clock root buffer stands between the north tile row and the core
+       edge, over 100 um from the nearest spine island, and hundreds of
+       channel repeaters stand about 40 um from the spine.
+     - moderate
+     - Islands also fill the strips north and south of the tile array. The
+       column channels are taken out of the reach by query, and their cells
+       are listed with their distance to the nearest island.
+     - the spare-cell check's reach items on release 2.0, and its failure on
+       nine islands taken out of the east band
+   * - DR-29
+     - Release 1.1 added 251 gates and 3 registers within about 35 um of the
+       east edge. A 20 um grid of islands gives about 84 gates of fixed
+       kinds within 20 um of that place.
+     - moderate
+     - A 10 um grid over the east band, where both fixes so far lay, and
+       more kinds in each island (NAND3, NOR3, AOI21, OAI21, XNOR2, a
+       stronger buffer and a hold buffer). The integration guide states what
+       fits within 20 um in each region.
+     - the spare-cell table's count by region (158 islands in the east band)
+       and *MARGARET-MFNR integration*, section *Spare cells and metal-only
+       changes*
+   * - DR-30
+     - The draft island's cells have 44 inputs, so five ties at about ten
+       inputs each, 25 cells and not 22 an island, and 3.6% and not under
+       3% of release 1.2's 70,358 routed cells.
+     - minor
+     - The island is given as a table: 24 logic cells, 55 inputs, five
+       ties of at most 12 inputs each, 29 cells.
+     - the spare-cell check's count by kind, which every one of the 247
+       islands passes

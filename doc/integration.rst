@@ -719,9 +719,11 @@ Hand-off files
 
 The README names the commit of each release. ``make handoff`` builds the
 files of each level into ``build/handoff/<level>/``, ``<level>`` being
-``merge_tile``, ``margaret_mfnr`` (release 1.0.1's top) or
+``merge_tile``, ``margaret_mfnr`` (release 1.0.1's top),
 ``margaret_mfnr_saturated`` (release 1.1's top, with ``STATUS.SATURATED``),
-from the routed layouts as they stand. The LEF and Liberty views are also
+``margaret_mfnr_valid_reset`` (release 1.2), ``margaret_mfnr_low_power``
+(release 1.3) or ``margaret_mfnr_spare`` (release 2.0, with the spare-cell
+table), from the routed layouts as they stand. The LEF and Liberty views are also
 committed under ``views/<level>/``. Both tops are the cell
 ``margaret_mfnr``; integrate one of them.
 
@@ -754,6 +756,72 @@ committed under ``views/<level>/``. Both tops are the cell
        only).
    * - ``fanout_report.txt``
      - Loads of every broadcast register.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.0's top (``margaret_mfnr_spare``) holds 247 islands of spare
+cells for later functional fixes made in the metal layers alone. Each
+island has the same 29 cells: 15 multi-input gates (``NAND2xp5`` and
+``NOR2xp33`` twice, ``NAND3xp33``, ``NOR3xp33``, ``AOI21xp5`` and
+``OAI21xp5`` twice, ``AOI22xp5``, ``OAI22xp5``, ``AO22x1``, ``XOR2xp5``,
+``XNOR2xp5``), three ``INVx2``, a ``BUFx2``, a ``BUFx4f``, two ``HB1xp67``
+hold buffers, two ``SDFHx1`` scan flip-flops and five ``TIELOx1`` ties that
+hold every input low. The spare flip-flops are clocked from the nearest
+ungated ``clk_pix`` leaf, so they count in the tree's insertion and skew.
+Their outputs are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - pitch
+     - islands
+     - islands within 20 um of an island (min, median)
+     - within 20 um at the median
+   * - east band (adder tree, back end, output stage, APB block)
+     - 10 um
+     - 158
+     - 6, 10
+     - 150 multi-input gates, 70 inverters and buffers, 20 flip-flops
+   * - west band
+     - 20 um
+     - 44
+     - 2, 3
+     - 45 multi-input gates, 21 inverters and buffers, 6 flip-flops
+   * - spine
+     - 20 um
+     - 15
+     - 3, 3
+     - as the west band
+   * - north and south of the tile array
+     - 20 um
+     - 15 each
+     - 2, 3
+     - as the west band
+
+The column channels hold only the planned repeaters and no island. The
+spare-cell table (``views/margaret_mfnr_spare/spare_cells.txt``) gives each
+island's place and its cells with their names and places, the grid points
+that were dropped, and each column-channel cell with its distance to the
+nearest island. Every placed cell of the top's own outside the channels
+lies within its region's pitch of an island (``make check-spares``). A fix
+larger than what fits within 20 um, such as release 1.1's 251 gates, uses
+islands farther out with a buffered connection, or changes the base layers.
+
+To make a fix with spares, you take the chosen spares' inputs off their tie
+nets, connect their pins to the fix's nets, and route the changed nets in
+the metal layers. The sign-off configuration of the fix keeps
+``base_layers`` in ``[frozen]``, so that no cell, place or fill changes. A
+used spare flip-flop must join a scan chain: you stitch it in metal into
+the nearest chain, between two of the chain's flip-flops, and keep the
+chain's polarity with a spare ``INVx2`` of the same island between its QN
+and the next flip-flop's SI, because ``SDFHx1`` has only QN and inverts the
+shifted bit. The chain is then one flip-flop longer. SE goes to the nearest
+net of the scan-enable tree. Take the used cells out of the list of spare
+cells, since the spare-cell check fails on a listed spare whose inputs are
+off their tie, and on a spare flip-flop whose D is off its tie while it is
+on no chain.
 
 Release 1.1
 -----------

@@ -698,6 +698,71 @@ which alone reach the registers' clock pins, need RTL gates and a tree built
 around them, so they wait for a new layout of the top
 (``runs/r19_power_breakdown.rst``, ``runs/r20_power_recovery.rst``).
 
+Release 2.0 spare cells
+-----------------------
+
+Release 2.0 is the next base of the top: release 1.2's logic laid out again
+through every stage of the top's flow, with islands of spare cells, so that
+a later functional fix can be made in the metal layers alone. Its source is
+release 1.0's RTL with the patches of releases 1.1 and 1.2 applied to a copy
+in ``build/``, through the top's own synthesis. The constraints, bench,
+cases, workload and design file are release 1.2's. The tile, its layout and
+its views stay as released and hold no spares, because a fix in the tile's
+datapath changes all eight instances and re-closes the tile's 16.9 ps, which
+is a re-spin of the tile and not a metal change of the top.
+
+An island is a fixed group of regular-threshold cells whose inputs are tied
+low by tie cells of the island, at most 12 inputs a tie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - ``INVx2``, ``BUFx2``, ``BUFx4f``
+     - 3, 1, 1
+   * - ``HB1xp67`` (hold)
+     - 2
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2, 2
+   * - ``NAND3xp33``, ``NOR3xp33``
+     - 1, 1
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 2, 2
+   * - ``AOI22xp5``, ``OAI22xp5``, ``AO22x1``
+     - 1, 1, 1
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1, 1
+   * - ``SDFHx1``
+     - 2
+   * - ``TIELOx1``
+     - 5
+
+That is 24 logic cells with 55 inputs and 29 cells an island, in three rows
+about 3.8 um wide. The flip-flops' D, SI and SE are tied low, and their clock
+pins join ``clk_pix`` before the tree is built, so the tree gives each a
+leaf and every register of the top is clocked and timed.
+
+The islands stand on a grid over each standard-cell region outside the
+column channels, with a pitch of 10 um over the east band, where both
+functional fixes so far lay, and 20 um over the west band, the spine and the
+strips north and south of the tile array. The grid points are spread evenly
+over each region, at most a pitch apart. The floorplan places the islands
+after the macros, the tiles, the taps and the pins, at the nearest free
+legal place within half a pitch of each point, or drops the point. Each cell
+is named ``spare_<region>_<row>_<column>_<kind>``, fixed and kept from
+repair and buffer removal, the flip-flops from the tree's end on, since the
+tree builder stops on a ``dont_touch`` sink. The floorplan writes the list
+of spare cells, which the scan swap, the chain stitching, the floorplan
+check and the spare-cell check read. The column channels hold only the
+planned repeaters, and a spare in the spine counts as a planned cell there.
+
+The flow then runs every stage of release 1.0.1, its output hold stage
+included, and release 1.3's three power recovery stages before fill.
+Every target of release 1.2 holds on release 2.0, with release 1.2's ports,
+pins, pin order and outline. The top's own power is at most 45.1 mW, release
+1.2's 44.620 mW and 0.5 mW for the spare flip-flops' clock.
+
 RTL freeze
 ----------
 
