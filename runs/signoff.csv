@@ -42,6 +42,21 @@ margaret_mfnr_saturated,setup_slack_ns,0.057815
 margaret_mfnr_saturated,synth_cells,46849
 margaret_mfnr_saturated,timed_endpoints,72358
 margaret_mfnr_saturated,wire_length_um,934119
+margaret_mfnr_spare,bench_quads_per_kcycle,1000
+margaret_mfnr_spare,cell_area_um2,12092.9
+margaret_mfnr_spare,core_area_um2,94435
+margaret_mfnr_spare,die_area_um2,95942.9
+margaret_mfnr_spare,excepted_endpoints,12359
+margaret_mfnr_spare,exceptions,18
+margaret_mfnr_spare,hold_slack_ns,0.000188
+margaret_mfnr_spare,max_delays_ns,14.952
+margaret_mfnr_spare,own_power_mw,45.2762
+margaret_mfnr_spare,period_ns,0.952
+margaret_mfnr_spare,power_mw,227.526
+margaret_mfnr_spare,setup_slack_ns,0.016354
+margaret_mfnr_spare,synth_cells,46525
+margaret_mfnr_spare,timed_endpoints,72358
+margaret_mfnr_spare,wire_length_um,945432
 margaret_mfnr_valid_reset,bench_quads_per_kcycle,1000
 margaret_mfnr_valid_reset,cell_area_um2,11501.3
 margaret_mfnr_valid_reset,core_area_um2,94435
