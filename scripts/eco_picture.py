@@ -54,6 +54,26 @@ def macro_sizes(lefs, units):
     return sizes
 
 
+def save_picture(layout, kinds, die, out, width):
+    """Draw the die's outline (layer 10) as a frame, the macros filled pale
+    and every other kind solid on top, and save the view as a picture."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for kind, (number, colour, _) in [("outline", (10, 0x000000, ""))] + list(kinds.items()):
+        node = lay.LayerProperties()
+        node.source = f"{number}/0"
+        node.fill_color = colour
+        node.frame_color = 0x000000 if kind in ("outline", "macro") else colour
+        node.dither_pattern = 1 if kind == "outline" else 0
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(out, width, round(width * (die[3] - die[1]) / (die[2] - die[0])))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--start", required=True)
@@ -97,23 +117,7 @@ def main():
         if name not in final and place and not master.startswith(("FILLER", "TAPCELL", "DECAP")):
             put("removed", place)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    # The die's outline as a frame, the macros filled pale, the changes solid on top
-    for kind, (number, colour, _) in [("outline", (10, 0x000000, ""))] + list(KINDS.items()):
-        node = lay.LayerProperties()
-        node.source = f"{number}/0"
-        node.fill_color = colour
-        node.frame_color = 0x000000 if kind in ("outline", "macro") else colour
-        node.dither_pattern = 1 if kind == "outline" else 0
-        view.insert_layer(view.end_layers(), node)
-    view.max_hier()
-    view.zoom_fit()
-    height = round(args.width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(args.out, args.width, height)
+    save_picture(layout, KINDS, die, args.out, args.width)
     print("eco_picture: " + ", ".join(f"{counts[kind]} {KINDS[kind][2]}" for kind in KINDS) + f", written to {args.out}")
 
 

@@ -7,14 +7,12 @@ Usage: spare_picture.py --def LAYOUT.def --spares spare_cells.txt
        --lef MACRO.lef ... --out PICTURE.png [--width 1600]
 """
 import argparse
-import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(.*?);", re.M | re.S)
-PLACE = re.compile(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+from eco_picture import macro_sizes, read_def, save_picture
+
 KINDS = {  # layer, colour, what
     "macro": (1, 0xd8d8e0, "macros"),
     "cell": (2, 0xb0b0b0, "cells of the top"),
@@ -24,24 +22,6 @@ KINDS = {  # layer, colour, what
     "north": (6, 0xffa000, "islands north of the tiles"),
     "south": (7, 0xa040ff, "islands south of the tiles"),
 }
-
-
-def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    if not units or not die or "\nCOMPONENTS" not in text:
-        sys.exit(f"spare_picture: {path} has no units, die area or components")
-    body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    cells = {}
-    for match in COMPONENT.finditer(body):
-        place = PLACE.search(match.group(3))
-        if place:
-            cells[match.group(1)] = (match.group(2), (int(place.group(1)), int(place.group(2))), place.group(3))
-    if not cells:
-        sys.exit(f"spare_picture: no placed component in {path}")
-    return int(units.group(1)), tuple(int(value) for value in die.groups()), cells
 
 
 def read_islands(path, units):
@@ -54,18 +34,6 @@ def read_islands(path, units):
     if not islands:
         sys.exit(f"spare_picture: no island in {path}")
     return islands
-
-
-def macro_sizes(lefs, units):
-    sizes = {}
-    for path in lefs:
-        with open(path) as handle:
-            text = handle.read()
-        for match in re.finditer(r"MACRO (\S+)(.*?)END \1", text, re.S):
-            size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = (round(float(size.group(1)) * units), round(float(size.group(2)) * units))
-    return sizes
 
 
 def main():
@@ -89,6 +57,8 @@ def main():
     counts = dict.fromkeys(KINDS, 0)
     dot = round(0.15 * units)
     for name, (master, place, orient) in cells.items():
+        if not place:
+            continue
         if master in sizes:
             width, height = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
@@ -106,22 +76,7 @@ def main():
         top.shapes(layers[region]).insert(db.Box(x - mark // 2, y - mark // 2, x + 2 * mark, y + mark))
         counts[region] += 1
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for kind, (number, colour, _) in [("outline", (10, 0x000000, ""))] + list(KINDS.items()):
-        node = lay.LayerProperties()
-        node.source = f"{number}/0"
-        node.fill_color = colour
-        node.frame_color = 0x000000 if kind in ("outline", "macro") else colour
-        node.dither_pattern = 1 if kind == "outline" else 0
-        view.insert_layer(view.end_layers(), node)
-    view.max_hier()
-    view.zoom_fit()
-    height = round(args.width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(args.out, args.width, height)
+    save_picture(layout, KINDS, die, args.out, args.width)
     print("spare_picture: " + ", ".join(f"{counts[kind]} {KINDS[kind][2]}" for kind in KINDS)
           + f", written to {args.out}")
 
