@@ -171,6 +171,33 @@ estimate until routing.
      - 
      - 
      - 
+   * - r21 S1, release 2.0 without recovery
+     - top
+     - sign-off (whole run, trial)
+     - +33.4 (SS)
+     - 0
+     - +8.0 (FF)
+     - 0 (global route)
+     - 0
+     - 12,326 (cells)
+   * - r21 S3, downsizing to 25 ps
+     - top
+     - routed, power recovery
+     - +15.2 (SS, layout's extraction)
+     - 0
+     - +2.2 (FF, layout's extraction)
+     - 0 (global route)
+     - 0
+     - 
+   * - r21 S2, release 2.0 (commit 9b57c95)
+     - top
+     - sign-off (whole run)
+     - +16.4 (SS)
+     - 0
+     - +0.2 (FF)
+     - 0 (global route)
+     - 0
+     - 12,093 (cells)
 
 The pictures ``merge_tile_placed.png`` and ``margaret_mfnr_placed.png`` are
 written by ``scripts/picture.tcl`` from the placed layouts of r02 and r03.
@@ -228,3 +255,13 @@ and ``signoff.csv`` its record. ``release_1.2.txt`` holds the verdicts of
 the tile and release 1.2's top under ``signoff run --release`` at the
 release commit. The excerpts of runs F and G are in the history of these
 files.
+
+Run I is ``make signoff`` in a fresh clone of commit d002a14; its record is
+``r20_power_recovery.rst`` with ``r19_power_breakdown.rst``, and
+``release_1.3.txt`` holds the tile's verdict under ``signoff run
+--release``. ``r21_spare_base.rst`` is release 2.0, the new layout of the
+top with islands of spare cells, and run J, ``make signoff`` in a fresh
+clone of commit 9b57c95. ``margaret_mfnr_spare_routed.png`` is a picture of
+release 2.0's routed top (``scripts/picture.tcl``), and
+``margaret_mfnr_spare_islands.png`` marks its islands by region over the
+top's cells (``scripts/spare_picture.py``, ``make picture-spare``).
