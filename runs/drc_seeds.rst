@@ -321,3 +321,47 @@ lie outside them. Seed 70, the next by the probes, was not run: a further
 45-minute run did not fit before the release build, which runs alone. Over
 every layout, the windows drawn so far are still the 742 of release 1.2's
 count; 226 are undrawn. This item stays open.
+
+Release 2.0
+-----------
+
+Release 2.0's layout is new, so no window drawn on an earlier layout stands
+for it. Its whole sign-off runs (S2 and run J) drew the default windows, and
+seeds were chosen for the windows that hold islands of spare cells. A probe
+outside the project mapped each window to its 10 um cell by the middle of
+its small shapes; it agreed with release 1.2's list for 186 of the default
+194 windows, so the counts below may be off by a few. Of the top's 968
+windows, 354 hold part of an island, and 226 were drawn on no earlier
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - judged markers
+     - stock markers
+     - time
+   * - the whole run (S2; run J the same)
+     - 8
+     - 0
+     - 110,465
+     - in the run
+   * - seed 5
+     - 3
+     - 0
+     - 115,647
+     - 2,483 s
+   * - seed 102
+     - 3
+     - 0
+     - 114,342
+     - 2,430 s
+
+Seed 5 drew the most island windows that the default draw leaves out (72
+by the probe), and seed 102 the most after it. Together the three draws
+cover about 377 of the 968 windows on release 2.0's layout, 233 of the 354
+island windows, and 7 of the 226 windows that no earlier layout had drawn.
+A third seed (33) was started beside run J and stopped when the disk
+filled; it was not run again. About 121 island windows and 219 of the
+never-drawn windows stay undrawn on release 2.0.
