@@ -50,12 +50,18 @@ command on the tile (SIGNOFF PASS, 28 checks) and on release 2.0's top
 (4,139 s), with two DRC draws of 3 threads beside it. The disk then filled
 with other builds on the machine, and the older releases' function checks
 and the project's checks stopped for want of space. They were run again in
-the same build with the commands of ``make signoff``'s last steps. Run J's
-table is ``runs/signoff_table.rst``, and
+the same build with the commands of ``make signoff``'s last steps (92
+minutes): 144 of the 152 project checks pass, and the 8 misses are the
+known timing model arc of the tops of releases 1.0.1 to 1.3. Every check of
+release 2.0 passes, its timing models among them, and so does the
+spare-cell check on its good and bad inputs. Run J's table is ``runs/signoff_table.rst``, and
 the excerpts of its two sign-off runs are ``runs/signoff_merge_tile.txt``
 and ``runs/signoff_margaret_mfnr_spare.txt``. The whole sign-off of release
 2.0's top in the working build (S2, ``runs/r21_spare_base.rst``) gave the
-same figures.
+same figures. The tile passes ``signoff run --release`` at commit 5f5cc1d
+(``runs/release_2.0.txt``). Release 2.0's configuration was not run with
+``--release``, since its goal is open. Releases 1.0.1, 1.1 and 1.2 were not
+signed off again in run J's build; their final DEFs rebuild byte for byte.
 
 Release 1.3
 -----------

@@ -189,7 +189,16 @@ estimate until routing.
      - 0 (global route)
      - 0
      - 
-   * - r21 S2, release 2.0 (commit 9b57c95)
+   * - r21 run J, release 2.0 (commit 9b57c95)
+     - top
+     - sign-off (whole run, make signoff)
+     - +16.4 (SS)
+     - 0
+     - +0.2 (FF)
+     - 0 (global route)
+     - 0
+     - 12,093 (cells)
+   * - r21 S2, release 2.0 (working build)
      - top
      - sign-off (whole run)
      - +16.4 (SS)
@@ -261,7 +270,10 @@ Run I is ``make signoff`` in a fresh clone of commit d002a14; its record is
 ``release_1.3.txt`` holds the tile's verdict under ``signoff run
 --release``. ``r21_spare_base.rst`` is release 2.0, the new layout of the
 top with islands of spare cells, and run J, ``make signoff`` in a fresh
-clone of commit 9b57c95. ``margaret_mfnr_spare_routed.png`` is a picture of
+clone of commit 9b57c95, whose excerpts are ``signoff_merge_tile.txt`` and
+``signoff_margaret_mfnr_spare.txt`` and whose table is ``signoff_table.rst``;
+``release_2.0.txt`` holds the tile's verdict under ``signoff run --release``.
+``margaret_mfnr_spare_routed.png`` is a picture of
 release 2.0's routed top (``scripts/picture.tcl``), and
 ``margaret_mfnr_spare_islands.png`` marks its islands by region over the
 top's cells (``scripts/spare_picture.py``, ``make picture-spare``).

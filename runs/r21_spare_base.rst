@@ -259,8 +259,13 @@ Other checks of release 2.0 (S2's layout): broadcast fanout 6 loads, SLVT
 share 6.7% (5,302 of 79,131 cells, release 1.2 9.8%), the floorplan check passes with 494 unused spare
 flip-flops off the chains, the early run on the placed top passes, and
 every one of the 39,858 ``clk_pix`` pins of the hierarchy is clocked
-(flat timing). Run J repeats these and the scan, reset-case, model and
-latency checks in ``make signoff``.
+(flat timing). In run J's ``make signoff`` every project check of
+release 2.0 passes: scan shift through all 16 chains, release 1.2's reset
+cases on release 2.0's routed netlist, the four-state reset check, the
+timing models at SS, TT and FF (worst +14.96 ps at SS, where the older tops
+keep the known ``apb_pready`` arc), latency and tile masters, flat timing,
+ports, fanout, channels, the floorplan check and the spare-cell check on its
+good and bad inputs (``runs/signoff_table.rst``).
 
 What was not run
 ----------------
@@ -272,3 +277,9 @@ What was not run
   flip-flops, or spare flip-flops hung on the tree after it is built.
 * The port check after each recovery stage of release 2.0 (only before and
   after all three).
+* ``signoff run --release`` on release 2.0's configuration, which cannot
+  pass with its goal open; the tile passes it at commit 5f5cc1d.
+* The whole sign-off of releases 1.0.1, 1.1 and 1.2 in run J's build.
+* A clean ``make signoff`` in one piece: in run J the disk filled after
+  release 2.0's sign-off, with other builds and two DRC draws on the
+  machine, and the last steps were run again in the same build.

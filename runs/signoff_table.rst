@@ -1,4 +1,4 @@
-Sign-off table at commit d002a14
+Sign-off table at commit 9b57c95
 ================================
 
 Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
@@ -8,7 +8,7 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
 
    * - figure
      - merge_tile
-     - margaret_mfnr_low_power
+     - margaret_mfnr_spare
    * - verdict
      - PASS
      - OPEN
@@ -17,22 +17,22 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
      - 95,943
    * - cells placed
      - 25,572
-     - 69,893
+     - 79,131
    * - utilization (%)
      - 61.1
-     - 69.5
+     - 70.3
    * - setup, func SS (ps)
      - +16.9
-     - +36.1
+     - +16.4
    * - hold, func FF (ps)
      - +7.7
-     - +7.5
+     - +0.2
    * - setup, shift SS (ps)
      - +3169.2
-     - +3832.1
+     - +3825.4
    * - hold, shift FF (ps)
      - +7.7
-     - +7.5
+     - +0.2
    * - router violations
      - 0
      - 0
@@ -41,10 +41,10 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
      - 0
    * - power (mW)
      - 7.50
-     - 226.31
+     - 227.53
    * - top's own power (mW)
      - no such goal
-     - 44.067
+     - 45.276
    * - IR drop (%)
      - 0.19
      - 1.19
@@ -63,7 +63,7 @@ Checks of the sign-off command
 
    * - check
      - merge_tile
-     - margaret_mfnr_low_power
+     - margaret_mfnr_spare
    * - lock
      - n/a
      - n/a
@@ -189,6 +189,8 @@ Project checks
      - PASS
    * - margaret_mfnr_low_power build/margaret_mfnr_low_power/final.def: 6829 of 69893 cells SLVT, 9.8% (limit 25%)
      - PASS
+   * - margaret_mfnr_spare build/margaret_mfnr_spare/final.def: 5302 of 79131 cells SLVT, 6.7% (limit 25%)
+     - PASS
    * - starting utilization         57.4% of a 5878.7 um2 core in scan.def, target 58% within 1 point
      - PASS
    * - merge_tile aspect ratio: core 64.80 x 90.72 um, height over width 1.400, target 1.4
@@ -267,51 +269,51 @@ Project checks
      - PASS
    * - apb_prdata known in a read of STATUS after reset
      - PASS
-   * - chain 0: 99 bits out after 2664 cycles, as sent
+   * - chain 0: 98 bits out after 2664 cycles, as sent
      - PASS
-   * - chain 1: 97 bits out after 2666 cycles, as sent
+   * - chain 1: 96 bits out after 2666 cycles, as sent
      - PASS
-   * - chain 2: 96 bits out after 2667 cycles, as sent
+   * - chain 2: 97 bits out after 2665 cycles, as sent
      - PASS
-   * - chain 3: 97 bits out after 2666 cycles, as sent
+   * - chain 3: 96 bits out after 2666 cycles, as sent
      - PASS
-   * - chain 4: 99 bits out after 2664 cycles, as sent
+   * - chain 4: 97 bits out after 2665 cycles, as sent
      - PASS
-   * - chain 5: 97 bits out after 2666 cycles, as sent
+   * - chain 5: 96 bits out after 2666 cycles, as sent
      - PASS
-   * - chain 6: 99 bits out after 2664 cycles, as sent
+   * - chain 6: 97 bits out after 2665 cycles, as sent
      - PASS
-   * - chain 7: 97 bits out after 2666 cycles, as sent
+   * - chain 7: 96 bits out after 2666 cycles, as sent
      - PASS
-   * - chain 8: 98 bits out after 2665 cycles, as sent
+   * - chain 8: 97 bits out after 2665 cycles, as sent
      - PASS
-   * - chain 9: 97 bits out after 2666 cycles, as sent
+   * - chain 9: 96 bits out after 2666 cycles, as sent
      - PASS
-   * - chain 10: 98 bits out after 2665 cycles, as sent
+   * - chain 10: 97 bits out after 2665 cycles, as sent
      - PASS
-   * - chain 11: 97 bits out after 2666 cycles, as sent
+   * - chain 11: 96 bits out after 2666 cycles, as sent
      - PASS
-   * - chain 12: 98 bits out after 2665 cycles, as sent
+   * - chain 12: 97 bits out after 2665 cycles, as sent
      - PASS
-   * - chain 13: 97 bits out after 2666 cycles, as sent
+   * - chain 13: 96 bits out after 2666 cycles, as sent
      - PASS
-   * - chain 14: 98 bits out after 2665 cycles, as sent
+   * - chain 14: 97 bits out after 2665 cycles, as sent
      - PASS
-   * - chain 15: 97 bits out after 2666 cycles, as sent
+   * - chain 15: 96 bits out after 2666 cycles, as sent
      - PASS
    * - hierarchy SS setup slack           WNS 12.7 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy SS hold slack            WNS 21.9 ps, TNS 0.0 ps
+   * - hierarchy SS hold slack            WNS 14.0 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy SS insertion delay       505.9 to 582.1 ps at the registers, mean 552.3 ps, limit 595 ps
+   * - hierarchy SS insertion delay       508.0 to 583.4 ps at the registers, mean 557.9 ps, limit 595 ps
      - PASS
-   * - hierarchy SS clock skew            76.2 ps, limit 100 ps
+   * - hierarchy SS clock skew            75.4 ps, limit 100 ps
      - PASS
-   * - hierarchy FF setup slack           WNS 241.7 ps, TNS 0.0 ps
+   * - hierarchy FF setup slack           WNS 248.7 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy FF hold slack            WNS 9.5 ps, TNS 0.0 ps
+   * - hierarchy FF hold slack            WNS 1.6 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy FF clock skew            41.2 ps, limit 100 ps
+   * - hierarchy FF clock skew            50.4 ps, limit 100 ps
      - PASS
    * - stage rule: merge_tile final, 0 of 14 stages under 524 ps
      - PASS
@@ -353,93 +355,127 @@ Project checks
      - PASS
    * - models margaret_mfnr_low_power FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -15.72 ps at output_early apb_pready fall
      - PASS
-   * - SS west input setup            6.6 ps, alt0_tuser[0] to u_feed_alt0.skid_beat[48]$_DFFE_PP_/D
+   * - models margaret_mfnr_spare SS: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +14.96 ps at hold alt0_tdata[0] fall
      - PASS
-   * - SS west input hold           165.6 ps, alt6_tdata[51] to u_feed_alt6.head_beat[51]$_DFFE_PP_/D
+   * - models margaret_mfnr_spare TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -10.69 ps at output_early apb_pready fall
      - PASS
-   * - SS west output setup         301.9 ps, u_feed_alt3.ready_q$_DFF_P_/QN to alt3_tready
+   * - models margaret_mfnr_spare FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -8.03 ps at output_early apb_pready fall
      - PASS
-   * - SS west output hold           49.0 ps, u_feed_ref.port_reset_q$_DFF_P_/QN to ref_tready
+   * - SS west input setup            6.3 ps, alt4_tvalid to u_feed_alt4.skid_beat[39]$_DFFE_PP_/D
      - PASS
-   * - SS east input setup           11.3 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
+   * - SS west input hold           182.5 ps, alt7_tuser[0] to u_feed_alt7.skid_beat[38]$_DFFE_PP_/D
      - PASS
-   * - SS east input hold           156.3 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
+   * - SS west output setup         304.1 ps, u_feed_alt7.ready_q$_DFF_P_/QN to alt7_tready
      - PASS
-   * - SS east output setup         218.6 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
+   * - SS west output hold           41.1 ps, u_feed_alt2.port_reset_q$_DFF_P_/QN to alt2_tready
      - PASS
-   * - SS east output hold           45.2 ps, u_backend.u_drain.u_fifo.out_data_q[13]$_DFF_P_/QN to merged_tdata[13]
+   * - SS east input setup           32.0 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[2]$_DFF_P_/D
      - PASS
-   * - SS south input setup          18.5 ps, coarse_tdata[38] to u_backend.u_coarse.g_skid[0].entry_q[38]$_DFF_P_/D
+   * - SS east input hold           134.3 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
      - PASS
-   * - SS south input hold          144.9 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
+   * - SS east output setup         241.3 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
      - PASS
-   * - SS south output setup        208.1 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
+   * - SS east output hold           47.0 ps, u_backend.u_drain.u_fifo.out_data_q[38]$_DFF_P_/QN to merged_tdata[38]
      - PASS
-   * - SS south output hold          91.3 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+   * - SS south input setup          14.6 ps, coarse_tdata[40] to u_backend.u_coarse.g_skid[1].entry_q[40]$_DFF_P_/D
      - PASS
-   * - SS north/APB input setup     766.6 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
+   * - SS south input hold          157.5 ps, coarse_tvalid to u_backend.u_coarse.skid_write_q$_DFFE_PP_/D
      - PASS
-   * - SS north/APB input hold      132.0 ps, apb_pwdata[4] to u_apb.staging_window[3][4]$_DFFE_PP_/D
+   * - SS south output setup        188.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - SS north/APB output setup   1560.3 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
+   * - SS south output hold         100.0 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - SS north/APB output hold      90.2 ps, u_apb.prdata_q[10]$_SDFF_PP0_/QN to apb_prdata[10]
+   * - SS north/APB input setup     773.7 ps, apb_paddr[2] to u_apb.prdata_q[3]$_SDFF_PP0_/D
      - PASS
-   * - SS north/scan input setup    208.4 ps, scan_in[6] to u_backend.u_drain.u_reciprocal.triple_q[8][13]$_DFF_P_/SI
+   * - SS north/APB input hold      143.6 ps, apb_pwdata[2] to u_apb.staging_window[1][2]$_DFFE_PP_/D
      - PASS
-   * - SS north/scan input hold     193.9 ps, scan_in[8] to u_return_hop4.merge_data[2]$_DFF_P_/SI
+   * - SS north/APB output setup   1548.0 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
      - PASS
-   * - SS north/scan output setup   293.7 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+   * - SS north/APB output hold      82.6 ps, u_apb.prdata_q[6]$_SDFF_PP0_/QN to apb_prdata[6]
      - PASS
-   * - SS north/scan output hold    116.0 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+   * - SS north/scan input setup    221.1 ps, scan_in[1] to u_feed_alt7.skid_beat[58]$_DFFE_PP_/SI
      - PASS
-   * - FF west input setup          251.9 ps, alt0_tuser[0] to u_feed_alt0.skid_beat[48]$_DFFE_PP_/D
+   * - SS north/scan input hold     195.3 ps, scan_in[8] to u_return_hop4.merge_data[0]$_DFF_P_/SI
      - PASS
-   * - FF west input hold            76.1 ps, alt6_tdata[13] to u_feed_alt6.skid_beat[13]$_DFFE_PP_/D
+   * - SS north/scan output setup   289.6 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
      - PASS
-   * - FF west output setup         435.8 ps, u_feed_alt7.ready_q$_DFF_P_/QN to alt7_tready
+   * - SS north/scan output hold    130.0 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
      - PASS
-   * - FF west output hold           10.6 ps, u_feed_alt1.port_reset_q$_DFF_P_/QN to alt1_tready
+   * - FF west input setup          257.1 ps, alt4_tvalid to u_feed_alt4.skid_beat[3]$_DFFE_PP_/D
      - PASS
-   * - FF east input setup          233.3 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
+   * - FF west input hold            82.5 ps, alt4_tdata[53] to u_feed_alt4.skid_beat[53]$_DFFE_PP_/D
      - PASS
-   * - FF east input hold            78.1 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
+   * - FF west output setup         432.7 ps, u_feed_alt7.ready_q$_DFF_P_/QN to alt7_tready
      - PASS
-   * - FF east output setup         373.4 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
+   * - FF west output hold            9.6 ps, u_feed_alt2.port_reset_q$_DFF_P_/QN to alt2_tready
      - PASS
-   * - FF east output hold           12.5 ps, u_backend.u_drain.u_fifo.out_data_q[52]$_DFF_P_/QN to merged_tdata[52]
+   * - FF east input setup          243.2 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[2]$_DFF_P_/D
      - PASS
-   * - FF south input setup         242.1 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
+   * - FF east input hold            73.8 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
      - PASS
-   * - FF south input hold           81.6 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[0]$_DFFE_PP_/D
+   * - FF east output setup         377.6 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
      - PASS
-   * - FF south output setup        332.3 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
+   * - FF east output hold           10.6 ps, u_backend.u_drain.u_fifo.out_data_q[38]$_DFF_P_/QN to merged_tdata[38]
      - PASS
-   * - FF south output hold          35.9 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+   * - FF south input setup         248.4 ps, coarse_tvalid to u_backend.u_coarse.skid_write_q$_DFFE_PP_/D
      - PASS
-   * - FF north/APB input setup    1324.3 ps, apb_paddr[7] to u_apb.prdata_q[2]$_SDFF_PP0_/D
+   * - FF south input hold           82.6 ps, coarse_tvalid to u_backend.u_coarse.skid_write_q$_DFFE_PP_/D
      - PASS
-   * - FF north/APB input hold       85.3 ps, apb_pwdata[6] to u_apb.staging_window[0][6]$_DFFE_PP_/D
+   * - FF south output setup        323.6 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - FF north/APB output setup   1755.4 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
+   * - FF south output hold          37.8 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - FF north/APB output hold       8.9 ps, u_apb.prdata_q[9]$_SDFF_PP0_/QN to apb_prdata[9]
+   * - FF north/APB input setup    1324.5 ps, apb_paddr[7] to u_apb.prdata_q[8]$_SDFF_PP0_/D
      - PASS
-   * - FF north/scan input setup    436.2 ps, scan_in[6] to u_backend.u_drain.u_reciprocal.triple_q[8][13]$_DFF_P_/SI
+   * - FF north/APB input hold       91.1 ps, apb_pwdata[2] to u_apb.staging_window[1][2]$_DFFE_PP_/D
      - PASS
-   * - FF north/scan input hold     101.5 ps, scan_in[8] to u_return_hop4.merge_data[2]$_DFF_P_/SI
+   * - FF north/APB output setup   1750.8 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
      - PASS
-   * - FF north/scan output setup   510.3 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+   * - FF north/APB output hold      10.6 ps, u_apb.prdata_q[0]$_SDFF_PP0_/QN to apb_prdata[0]
      - PASS
-   * - FF north/scan output hold     51.5 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+   * - FF north/scan input setup    462.4 ps, scan_in[5] to u_backend.u_coarse.g_skid[0].entry_q[21]$_DFF_P_/SI
      - PASS
-   * - valid cases: low_power_netlist
+   * - FF north/scan input hold     104.7 ps, scan_in[8] to u_return_hop4.merge_data[0]$_DFF_P_/SI
+     - PASS
+   * - FF north/scan output setup   502.6 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+     - PASS
+   * - FF north/scan output hold     60.2 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+     - PASS
+   * - valid cases: spare_netlist
      - PASS
    * - valid cases: valid_netlist
      - PASS
    * - valid cases: saturated_rtl fails at all 7 pixel resets and at the read during the reset
      - PASS
    * - valid cases: saturated_netlist fails at all 7 pixel resets and at the read during the reset
+     - PASS
+   * - spare check fails on used_flop: spare inputs,used spare flip-flops
+     - PASS
+   * - spare check fails on dropped_island: reach east,spare list
+     - PASS
+   * - spare check fails on driven_output: spare outputs
+     - PASS
+   * - floorplan check fails on used_flop: scan chains complete,scan enable tree
+     - PASS
+   * - column channels              2 rows, gaps 3.996 3.996 3.996 3.996 3.996 3.996 um, widest 3.996 (limit 10)
+     - PASS
+   * - spine channel                10.000 um between the rows (limit 10)
+     - PASS
+   * - source live valid: 1 registers, worst 5 loads at u_broadcast_source.live_valid$_DFF_P_ (limit 24)
+     - PASS
+   * - source live reference: 64 registers, worst 6 loads at u_broadcast_source.live_ref[9]$_DFF_P_ (limit 24)
+     - PASS
+   * - hop live valid: 4 registers, worst 3 loads at u_column_hop3.live_valid$_DFF_P_ (limit 24)
+     - PASS
+   * - hop live reference: 256 registers, worst 3 loads at u_column_hop3.live_ref[9]$_DFF_P_ (limit 24)
+     - PASS
+   * - hop replay valid: 4 registers, worst 3 loads at u_column_hop3.replay_valid$_DFF_P_ (limit 24)
+     - PASS
+   * - hop replay reference: 256 registers, worst 4 loads at u_column_hop3.replay_ref[9]$_DFF_P_ (limit 24)
+     - PASS
+   * - tile masters in build/margaret_mfnr_spare/synth.v: 8 of 8 instances, masters ['merge_tile']
+     - PASS
+   * - tile masters in build/margaret_mfnr_spare/final.def: 8 of 8 instances, masters ['merge_tile']
      - PASS
    * - macro power: macro_power_mw is the 8 tiles and 14 register files within 0.005 mW, and the rest is the top's own cells
      - PASS
