@@ -144,7 +144,8 @@ testbench runs (``+test=NAME``) listed in the README.
      - serious
      - The whole set, N included, applies only at a burst's first tile, and
        is loaded only when no tile is in flight. The bank bit is dropped.
-       The drain costs about 130 cycles a burst.
+       The drain costs about 240 cycles a burst (*MARGARET-MFNR
+       specification*, section *Settings*).
      - ``bursts``, ``commit_sweep``
    * - R2-3
      - The top's drop analysis had no load for the eight tiles, which hold

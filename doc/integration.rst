@@ -372,9 +372,11 @@ to the pixel side in one four-phase handshake through two-stage
 synchronizers. The pixel side loads the whole set in one cycle, at once if
 it holds no settings, otherwise when the next tile to be admitted is a
 burst's first and no tile is in flight. ``BUSY`` clears when the set has
-been taken. That drain at a burst boundary costs about 130 cycles a burst
-(*MARGARET-MFNR specification*, section Settings). A commit while ``BUSY``
-is set is refused with ``apb_pslverr``.
+been taken. That drain at a burst boundary costs about 240 cycles a burst
+(*MARGARET-MFNR specification*, section Settings). A set whose commit
+completes close to a burst's first reference quad can apply to that burst
+or to the next (*MARGARET-MFNR interface*, section Where requests meet). A
+commit while ``BUSY`` is set is refused with ``apb_pslverr``.
 
 Stream sources and output
 -------------------------
@@ -851,9 +853,9 @@ In release 1.2 ``merged_tvalid`` falls at the first ``clk_pix`` edge after
 stays low through the reset and until a quad follows it. Your sink
 therefore sees no quad from the second reset edge on, and a quad that was
 waiting at the port when the reset came is dropped, as is every quad that
-the block had queued. Releases 1.0 and 1.1 keep ``merged_tvalid`` high for
-up to three edges of a pixel reset, and a sink that takes a quad there
-gets a stale one (*MARGARET-MFNR interface*, section Ports).
+the block had queued. In releases 1.0 and 1.1 a sink can take a quad at
+each of the first four edges of a pixel reset, and a quad taken there is a
+stale one (*MARGARET-MFNR interface*, section Ports).
 ``STATUS.SATURATED`` counts only the quads that the port offered and your
 sink took. ``apb_rst_n`` alone does not touch the merged stream.
 

@@ -20,8 +20,8 @@ three-stage distribution pipeline, so it works on for the first three
 ``clk_pix`` edges after ``rst_pix_n`` falls and is cleared at the fourth.
 A quad that is in the output register at the first reset edge, or is
 loaded into it after that edge, is not offered and is dropped. In releases
-1.0 and 1.1 ``merged_tvalid`` is not gated: for those three edges a quad
-can still be offered and taken, and from the fourth edge the port is low.
+1.0 and 1.1 ``merged_tvalid`` is not gated: a sink can take a quad at each
+of the first four reset edges, and after the fourth the port is low.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,8 @@ zero. Writes honour ``apb_pstrb``. Every access completes with
      - write; reads as 0
    * - 0x008
      - ``STATUS``
-     - bit 0 ``BUSY``: a committed set is on its way to the pixel side;
+     - bit 0 ``BUSY``: set after a commit, or while the pixel side fetches
+       the committed set after ``rst_pix_n``;
        bit 1 ``VALID``: a committed set exists;
        bit 2 ``SATURATED`` (release 1.1): a merged quad of the current
        burst has left with a sample at a rail
@@ -290,10 +291,10 @@ zero. Writes honour ``apb_pstrb``. Every access completes with
      - 0
      - read-write
 
-An access to any other address, a read of ``COMMIT`` aside, ends with
-``apb_pslverr`` and changes nothing, and a read then returns 0. The
-registers above are the staging copy. Nothing reaches the pixel side before
-a commit.
+An access to any other address, a read of ``COMMIT`` aside, or a write of
+``STATUS`` ends with ``apb_pslverr`` and changes nothing, and a read then
+returns 0. The registers above are the staging copy. Nothing reaches the
+pixel side before a commit.
 
 Saturation flag
 ~~~~~~~~~~~~~~~
@@ -351,8 +352,9 @@ staging register into the committed set, sets ``VALID`` and ``BUSY``, and
 sends the set to the pixel side. ``BUSY`` clears once the pixel side has
 taken the set. The set applies from the next first tile of a burst, or at
 once when the pixel side holds no settings. A write of 1 to ``COMMIT``
-while ``BUSY`` is set is refused with ``apb_pslverr``. A write of 0 does
-nothing.
+while ``BUSY`` is set is refused with ``apb_pslverr``. The pixel side's
+fetch of the committed set after ``rst_pix_n`` sets ``BUSY``, so a commit
+during it is refused in the same way. A write of 0 does nothing.
 
 Where requests meet
 -------------------
@@ -368,8 +370,11 @@ Where requests meet
    * - a commit and the admission of a burst's first tile
      - If the pixel side has seen the request when the tile is next to be
        admitted, the tile waits until no tile is in flight and then runs
-       with the new set. Otherwise the set waits for the next burst. Which
-       of the two happens in the cycles around the boundary is free.
+       with the new set. Otherwise the set waits for the next burst. A set
+       whose ``COMMIT`` completes at least 8 ``clk_pix`` cycles before the
+       burst's first reference quad is taken applies to that burst, and one
+       whose ``COMMIT`` completes after the burst's third reference quad has
+       been taken applies to the next burst. In between, either can happen.
    * - a commit while ``BUSY``
      - refused with ``apb_pslverr``
    * - a write of ``N`` during a burst
@@ -389,8 +394,10 @@ Where requests meet
        takes the whole set after its reset
    * - ``merged_tready`` low against admission
      - the output FIFO fills, the drain stops, and admission stops after at
-       most five tiles; no quad is lost or repeated, and the block resumes
-       where it stopped
+       most five tiles, so at most six tiles, the one in its live pass
+       included, finish their live pass after ``merged_tready`` falls and
+       stays low; no quad is lost or repeated, and the block resumes where
+       it stopped
    * - coarse stream late
      - the next tile that needs the missing columns waits for admission
    * - an input gap in a live pass
@@ -423,8 +430,9 @@ Where requests meet
      - ``merged_tvalid`` falls at the first reset edge whatever
        ``merged_tready`` does, so no quad is taken from the second reset
        edge on. The quad at the port and every quad loaded after the
-       first edge are dropped (release 1.2; releases 1.0 and 1.1 offer
-       them for three edges, see *Ports*).
+       first edge are dropped (release 1.2; in releases 1.0 and 1.1 a sink
+       can take a quad at each of the first four reset edges, see
+       *Ports*).
    * - ``rst_pix_n`` with a quad at a rail in the output register
      - the quad is not offered, so it does not set the flag (release
        1.2). ``SATURATED`` keeps the value of the quads taken before the

@@ -302,8 +302,10 @@ The pixel side takes a request only when it may apply the set:
 A set therefore applies from a burst's first tile to its last, ``N``
 included, and a tile never mixes two sets. ``STATUS.BUSY`` stays set until
 the pixel side has taken the set. A commit while busy is refused with
-``apb_pslverr``. The pipeline drain at a burst boundary costs about 130
-cycles a burst, about 2 ppm of a 50-MP burst.
+``apb_pslverr``. A tile is in flight until its block has been read out of
+the accumulators, so a reference stream offered at full rate pauses 235
+``clk_pix`` cycles where a set loads. The pipeline drain at a burst
+boundary costs about 240 cycles a burst, under 4 ppm of a 50-MP burst.
 
 Clocks, resets and modes
 ------------------------

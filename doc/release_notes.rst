@@ -192,8 +192,8 @@ Hand-off commit: 09ea483, which holds run H's record.
 ``merged_tvalid`` falls at the first ``clk_pix`` edge after ``rst_pix_n``
 is asserted, the edge at which every ``tready`` falls, and stays low until
 a quad follows the reset, as an AXI4-Stream source must (*AMBA AXI4-Stream
-Protocol Specification*, section Reset). Releases 1.0 to 1.1 could offer a
-quad for up to three edges of a pixel reset. The quads that the port did
+Protocol Specification*, section Reset). In releases 1.0 to 1.1 a sink
+can take a quad at each of the first four edges of a pixel reset. The quads that the port did
 not offer are dropped, and ``STATUS.SATURATED`` counts only the quads that
 the port offered and the sink took (*MARGARET-MFNR interface*, sections
 Ports and Where requests meet). Nothing else changes at the ports or
@@ -656,8 +656,8 @@ The items that stood open at release 1.3, with their history:
   No survivor got a killing test, because none of them can reach an output.
 * The testbench's check of ``merged_tvalid`` during a pixel reset and the
   RTL of releases 1.0.1 and 1.1 disagree: their output register follows
-  the reset through its three-stage pipeline and may offer a quad for
-  three edges, while the check expects ``merged_tvalid`` low from the
+  the reset through its three-stage pipeline, so a sink can take a quad at
+  each of the first four reset edges, while the check expects ``merged_tvalid`` low from the
   second. Release 1.2 closes it: its cases put a quad at the port at each
   of the reset's first three edges, fail on release 1.1's RTL and netlist
   and pass on release 1.2's (``runs/r17_valid_reset_eco.rst``). For
