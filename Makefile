@@ -8,12 +8,19 @@ VALID_ECO := build/margaret_mfnr_valid_reset
 VALID_SRC := build/eco_valid_reset/src
 # the power recovery of release 1.3, an ECO on release 1.2's routed top
 LOW_POWER := build/margaret_mfnr_low_power
+# release 2.1, a new layout with islands of spare cells of release 1.2's
+# logic and the mend of the resets at the ports, on a copy of its sources
+SPARE_LEVEL := margaret_mfnr_reset_mend
+SPARE := build/$(SPARE_LEVEL)
+MEND_SRC := build/reset_mend/src
 
 include tools/tools.mk
 include tools/valid_cases.mk
 include eco/eco.mk
 include eco_valid_reset/eco.mk
 include eco_valid_reset/cases.mk
+include reset_mend/mend.mk
+include reset_mend/cases.mk
 include scripts/mutants.mk
 
 THREADS ?= 8
@@ -133,56 +140,51 @@ model-tests:
 	$(PYTHON) -m unittest discover -s model -v
 
 # the project's test command
-# The function checks of the tile and of the newest release run here; those
-# of releases 1.0.1, 1.1 and 1.2 run in make signoff. Releases 1.3 and 2.0
-# keep release 1.2's RTL, bench and model. The top's flow runs through
-# placement on release 2.0's floorplan with its islands, with the floorplan
-# check and the early sign-off run on it.
-CHECK_STEPS := model-tests function-tile model-tests-valid function-spare place-tile flow-check-tile equiv-placed-tile \
+# The function checks of the tile and of release 2.1 run here, and the top's
+# flow runs through placement on release 2.1's floorplan with its islands,
+# with the floorplan check and the early sign-off run on it.
+CHECK_STEPS := model-tests function-tile model-tests-mend function-spare place-tile flow-check-tile equiv-placed-tile \
 	check-tile early-tile abstract-tile place-spare check-floorplan-spare early-spare
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
 
 .PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check
 
-# Whole sign-off: the tile, release 1.0.1's top, the patched tops of
-# releases 1.1, 1.2 and 1.3 and release 2.0's top to GDS, the hand-off views
-# that sign-off compares with the committed ones, the sign-off command on the
-# tile and on release 2.0's top, the function checks of the older releases,
-# the project's own checks of the tile and of release 2.0 (the spare-cell
-# check among them), the power tables of release 2.0, and the table in runs/
+# Whole sign-off: the tile and release 2.1's top to GDS, release 2.0's
+# floorplan as the start of release 2.1's frozen pins, the hand-off views that
+# sign-off compares with the committed ones, the sign-off command on the
+# tile and on release 2.1's top, the project's own checks of both (the
+# spare-cell check and the reset cases among them), the power tables of
+# release 2.1, and the table in runs/
 # SIGNOFF_ARGS=--record adds each run's figures to runs/signoff.csv.
-# make signoff-top, signoff-saturated, signoff-valid and signoff-low-power
-# sign off releases 1.0.1, 1.1, 1.2 and 1.3, and make checks-older runs their
-# own checks.
+# Releases 1.0.1 to 2.0 are built and signed off at the commit that the
+# README names, and their targets below are not part of this run.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop-spare \
 	check-scan-spare check-flat-timing-spare stage-report-final check-models \
-	check-ports-spare valid-cases-on-spare-netlist valid-cases-on-valid-netlist \
-	valid-cases-on-saturated valid-cases-on-saturated-netlist \
+	check-ports-spare valid-cases-on-spare-netlist mend-cases mend-cases-on-netlist mend-cases-on-valid \
+	mend-cases-on-valid-netlist mend-cases-on-spare-netlist \
 	check-spares check-spares-fails check-floorplan-spare check-outline-spare check-fanout-spare \
 	check-latency-spare power-spare
 OLDER_CHECKS := check-xprop check-xprop-saturated check-xprop-valid check-scan check-scan-valid check-flat-timing \
 	check-flat-timing-saturated check-flat-timing-valid check-ports check-ports-saturated check-ports-valid \
 	check-scan-low-power check-flat-timing-low-power check-ports-low-power check-ports-low-power-stages \
 	valid-cases-on-low-power-netlist
-OLDER_FUNCTION := model-tests-saturated function-top function-saturated function-valid function-low-power
 signoff:
 	@mkdir -p build/checks
 	@status=0; \
-	$(MAKE) finish-tile gds-top gds-saturated gds-valid gds-low-power gds-spare || status=1; \
+	$(MAKE) finish-tile gds-spare floorplan-spare-base || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-spare || status=1; \
-	$(MAKE) -k $(OLDER_FUNCTION) > build/checks/older_function.txt 2>&1 || status=1; \
-	grep -E '^(SIGNOFF|Ran|OK|FAILED)' build/checks/older_function.txt; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) > build/checks/summary.txt 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' build/checks/summary.txt; \
-	$(PYTHON) scripts/signoff_table.py --levels merge_tile margaret_mfnr_spare || status=1; \
+	$(PYTHON) scripts/signoff_table.py --levels merge_tile $(SPARE_LEVEL) || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
-# The project's own checks of releases 1.0.1, 1.1, 1.2 and 1.3
+# The project's own checks of releases 1.0.1, 1.1, 1.2 and 1.3, at the
+# commit that the README names
 checks-older:
 	@mkdir -p build/checks
 	@status=0; \

@@ -134,9 +134,9 @@ $(eval $(call patched_top_views,margaret_mfnr_saturated,$(ECO)))
 $(eval $(call patched_top_views,margaret_mfnr_valid_reset,$(VALID_ECO)))
 $(eval $(call patched_top_views,margaret_mfnr_low_power,$(LOW_POWER)))
 
-# release 2.0's top, and its spare-cell table from the spare-cell check
-HANDOFF_SPARE := $(HANDOFF)/margaret_mfnr_spare
-$(eval $(call patched_top_views,margaret_mfnr_spare,$(SPARE)))
+# release 2.1's top, and its spare-cell table from the spare-cell check
+HANDOFF_SPARE := $(HANDOFF)/$(SPARE_LEVEL)
+$(eval $(call patched_top_views,$(SPARE_LEVEL),$(SPARE)))
 
 $(call handoff_work,$(HANDOFF_SPARE)/spare_cells.txt).stamp: handoff-inputs $(HANDOFF_TILE)/merge_tile.lef
 	$(call handoff_stamp,spare cells,$(SPARE)/final.def $(SPARE)/spare_cells.txt $(SPARE)/scan_chains.txt \
@@ -183,7 +183,7 @@ $(HANDOFF_TOP)/fanout_report.txt: $(call handoff_work,$(HANDOFF_TOP)/fanout_repo
 
 # The latency check simulates the tile RTL and finds one master for all eight tiles in the routed top.
 HANDOFF_LATENCY_INPUTS = $(RTL_LIB_FILES) $(RTL_TILE_FILES) tests/icg_model.v tests/latency_tb.sv \
-	scripts/tile_masters.py $(TOP)/synth.v $(TOP)/final.def
+	scripts/tile_masters.py $(CHECK_TOP)/synth.v $(CHECK_TOP)/final.def
 
 $(call handoff_work,$(HANDOFF)/latency_report.txt).stamp: handoff-inputs
 	$(call handoff_stamp,latency,$(HANDOFF_LATENCY_INPUTS))
@@ -193,17 +193,16 @@ $(call handoff_work,$(HANDOFF)/latency_report.txt): $(call handoff_work,$(HANDOF
 	@echo "handoff: latency report"
 	@$(MAKE) --no-print-directory check-latency > $@ 2>&1 || true
 
-$(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt: $(call handoff_work,$(HANDOFF)/latency_report.txt)
+$(HANDOFF_TILE)/latency_report.txt $(HANDOFF_SPARE)/latency_report.txt: $(call handoff_work,$(HANDOFF)/latency_report.txt)
 	@mkdir -p $(@D)
 	@cp $< $@
 
-HANDOFF_REPORTS := $(HANDOFF_TILE)/stage_report.txt $(HANDOFF_TILE)/fanout_report.txt $(HANDOFF_TOP)/fanout_report.txt \
-	$(HANDOFF_ECO)/fanout_report.txt $(HANDOFF_VALID)/fanout_report.txt $(HANDOFF_LOW_POWER)/fanout_report.txt \
-	$(HANDOFF_SPARE)/fanout_report.txt \
-	$(HANDOFF_TILE)/latency_report.txt $(HANDOFF_TOP)/latency_report.txt
+# Release 2.1 is the one top that the build hands off. The views of
+# releases 1.0.1 to 2.0 are made at the commit that the README names.
+HANDOFF_REPORTS := $(HANDOFF_TILE)/stage_report.txt $(HANDOFF_TILE)/fanout_report.txt \
+	$(HANDOFF_SPARE)/fanout_report.txt $(HANDOFF_TILE)/latency_report.txt $(HANDOFF_SPARE)/latency_report.txt
 
-HANDOFF_LEVELS := merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset margaret_mfnr_low_power \
-	margaret_mfnr_spare
+HANDOFF_LEVELS := merge_tile $(SPARE_LEVEL)
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
 	$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v .pg.v $(HANDOFF_MODES:%=.%.sdc) \
 	  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)))
@@ -220,7 +219,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF_SPARE)/spare_cells.txt
 
 # Copy the abstracts and timing models of each level to their committed places
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).lef $(HANDOFF_CORNERS:%=$(level)/$(level)_%.lib)) \
-	margaret_mfnr_spare/spare_cells.txt
+	$(SPARE_LEVEL)/spare_cells.txt
 
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@for view in $(HANDOFF_VIEWS); do mkdir -p $(VIEWS)/$$(dirname $$view); cp $(HANDOFF)/$$view $(VIEWS)/$$view; done

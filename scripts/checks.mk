@@ -5,6 +5,11 @@ CHECKS_TOP_LEFS = $(REGFILE_LEFS) $(TILE)/merge_tile.lef
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TT_CELL_LIBS = $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2*.lib*))
 
+# The top that the general checks read: the newest release's, or another
+# top's folder and level on the command line
+CHECK_TOP ?= $(SPARE)
+CHECK_TOP_LEVEL ?= $(SPARE_LEVEL)
+
 # The latest layout of a level, by stage
 latest_def = $(firstword $(wildcard $(1)/final.def $(1)/routed.def $(1)/cts.def $(1)/placed.def))
 
@@ -25,12 +30,8 @@ checks: check-slvt check-outline check-fanout check-latency check-xprop check-sc
 # and the routed layouts of the patched tops once their ECOs have run
 check-slvt:
 	@PYTHONPATH=scripts $(PYTHON) scripts/slvt_share.py merge_tile=$(TILE)/synth.v \
-	  $(addprefix merge_tile=,$(call latest_def,$(TILE))) margaret_mfnr=$(TOP)/synth.v \
-	  $(addprefix margaret_mfnr=,$(call latest_def,$(TOP))) \
-	  $(if $(wildcard $(ECO)/final.def),margaret_mfnr_saturated=$(ECO)/final.def) \
-	  $(if $(wildcard $(VALID_ECO)/final.def),margaret_mfnr_valid_reset=$(VALID_ECO)/final.def) \
-	  $(if $(wildcard $(LOW_POWER)/final.def),margaret_mfnr_low_power=$(LOW_POWER)/final.def) \
-	  $(if $(wildcard $(SPARE)/final.def),margaret_mfnr_spare=$(SPARE)/final.def)
+	  $(addprefix merge_tile=,$(call latest_def,$(TILE))) $(CHECK_TOP_LEVEL)=$(CHECK_TOP)/synth.v \
+	  $(addprefix $(CHECK_TOP_LEVEL)=,$(call latest_def,$(CHECK_TOP)))
 
 # Starting utilization, aspect ratios and channels of the latest layouts
 check-outline:
@@ -48,12 +49,13 @@ check-outline:
 	OUTLINE_LEVEL=merge_tile OUTLINE_DEF=$$tile_def $(OPENROAD) scripts/outline.tcl \
 	  > $(CHECKS_DIR)/outline/tile_layout.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/outline/tile_layout.log || status=1; \
-	top_def=$(or $(call latest_def,$(TOP)),$(TOP)/placed.def); \
-	echo "outline: margaret_mfnr in $$top_def"; \
-	CHECK_LEVEL=margaret_mfnr CHECK_DEF=$$top_def MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl \
+	top_def=$(or $(call latest_def,$(CHECK_TOP)),$(CHECK_TOP)/placed.def); \
+	echo "outline: $(CHECK_TOP_LEVEL) in $$top_def"; \
+	CHECK_LEVEL=$(CHECK_TOP_LEVEL) CHECK_DEF=$$top_def MACRO_LEFS="$(CHECKS_TOP_LEFS)" \
+	  $(if $(wildcard $(CHECK_TOP)/spare_cells.txt),CHECK_SPARES=$(CHECK_TOP)/spare_cells.txt) $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CHECKS_DIR)/outline/top_floorplan.log 2>&1; \
-	$(PYTHON) scripts/pick_items.py $(CHECKS_DIR)/outline/top_floorplan.log margaret_mfnr "aspect ratio" || status=1; \
-	OUTLINE_LEVEL=margaret_mfnr OUTLINE_DEF=$$top_def MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/outline.tcl \
+	$(PYTHON) scripts/pick_items.py $(CHECKS_DIR)/outline/top_floorplan.log $(CHECK_TOP_LEVEL) "aspect ratio" || status=1; \
+	OUTLINE_LEVEL=$(CHECK_TOP_LEVEL) OUTLINE_DEF=$$top_def MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/outline.tcl \
 	  > $(CHECKS_DIR)/outline/top_channels.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/outline/top_channels.log || status=1; \
 	echo "outline: $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status
@@ -63,7 +65,7 @@ check-fanout:
 	@status=0; \
 	PYTHONPATH=scripts $(PYTHON) scripts/fanout.py merge_tile $(or $(call latest_def,$(TILE)),$(TILE)/synth.v) \
 	  || status=1; \
-	PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(or $(call latest_def,$(TOP)),$(TOP)/synth.v) \
+	PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(or $(call latest_def,$(CHECK_TOP)),$(CHECK_TOP)/synth.v) \
 	  $(addprefix --lef ,$(CHECKS_TOP_LEFS)) || status=1; \
 	exit $$status
 
@@ -76,7 +78,7 @@ check-latency:
 	$(SIM) -f $(CHECKS_DIR)/latency/files.f --top latency_tb --seed 1 > $(CHECKS_DIR)/latency/sim.log 2>&1 || status=1; \
 	grep -E '^(offset|PASS|FAIL)' $(CHECKS_DIR)/latency/sim.log; \
 	grep -q '^latency: passed' $(CHECKS_DIR)/latency/sim.log || { echo "FAIL  latency simulation did not pass"; status=1; }; \
-	PYTHONPATH=scripts $(PYTHON) scripts/tile_masters.py $(TOP)/synth.v $(call latest_def,$(TOP)) || status=1; \
+	PYTHONPATH=scripts $(PYTHON) scripts/tile_masters.py $(CHECK_TOP)/synth.v $(call latest_def,$(CHECK_TOP)) || status=1; \
 	exit $$status
 
 # Known control outputs after both resets, in four states
@@ -168,8 +170,7 @@ check-ports:
 
 # Timing models of the tile and the tops against their routed layouts at every corner
 MODEL_VIEWS ?= $(HANDOFF)
-MODEL_LEVELS ?= merge_tile margaret_mfnr margaret_mfnr_saturated margaret_mfnr_valid_reset margaret_mfnr_low_power \
-	margaret_mfnr_spare
+MODEL_LEVELS ?= merge_tile $(SPARE_LEVEL)
 MODEL_INPUTS = $(foreach level,$(MODEL_LEVELS),$(HANDOFF)/$(level)/$(level).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
 	  $(if $(filter $(HANDOFF),$(MODEL_VIEWS)),$(HANDOFF)/$(level)/$(level)_$(corner).lib)))
@@ -259,7 +260,7 @@ endef
 $(eval $(call patched_checks,saturated,margaret_mfnr_saturated,$(ECO),$(ECO_SRC),$(ECO_SIM_FILES),the patched top))
 $(eval $(call patched_checks,valid,margaret_mfnr_valid_reset,$(VALID_ECO),$(VALID_SRC),$(VALID_SIM_FILES),release 1.2's top))
 $(eval $(call patched_checks,low-power,margaret_mfnr_low_power,$(LOW_POWER),$(VALID_SRC),$(VALID_SIM_FILES),release 1.3's top))
-$(eval $(call patched_checks,spare,margaret_mfnr_spare,$(SPARE),$(VALID_SRC),$(VALID_SIM_FILES),release 2.0's top))
+$(eval $(call patched_checks,spare,$(SPARE_LEVEL),$(SPARE),$(MEND_SRC),$(MEND_SIM_FILES),release 2.1's top))
 
 # Count the cells that overlap the repeater channels of a routed top, which
 # are meant for the planned repeaters and column buffers alone
@@ -311,17 +312,17 @@ valid-cases-on-low-power-netlist: $(VALID_SRC)/applied $(VALID_CELL_MODELS)
 	$(call valid_cases_run,low_power_netlist,$(call valid_netlist_files,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_final.v,$(VALID_SRC)))
 	$(call valid_cases_passed,low_power_netlist,$(VALID_CASES)/low_power_netlist/sim.log,$$(cat $(VALID_CASES)/low_power_netlist/exit_status))
 
-# Release 2.0's own checks: the spare cells, the floorplan and scan structure,
+# Release 2.1's own checks: the spare cells, the floorplan and scan structure,
 # the channels, the broadcast fanout, the tile masters, and release 1.2's
-# reset cases on its routed netlist
+# and mended reset cases on its routed netlist
 SPARE_CHECK_ENV = SPARE_LIST=$(SPARE)/spare_cells.txt SPARE_CHAINS=$(SPARE)/scan_chains.txt MACRO_LEFS="$(CHECKS_TOP_LEFS)"
 .PHONY: check-spares check-spares-fails check-floorplan-spare check-outline-spare check-fanout-spare check-latency-spare \
 	valid-cases-on-spare-netlist checks-spare
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)/spares
-	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.0's top is not routed, no $(SPARE)/final.def"; exit 1; }
-	@echo "spare cells: release 2.0's top, log in $(CHECKS_DIR)/spares/final.log"
+	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	@echo "spare cells: release 2.1's top, log in $(CHECKS_DIR)/spares/final.log"
 	@SPARE_DEF=$(SPARE)/final.def SPARE_TABLE=$(CHECKS_DIR)/spares/spare_cells.txt $(SPARE_CHECK_ENV) \
 	  $(OPENROAD) scripts/spare_check.tcl > $(CHECKS_DIR)/spares/final.log 2>&1; status=$$?; \
 	grep -E '^(spare|column|[a-z -]+ +(PASS|FAIL))' $(CHECKS_DIR)/spares/final.log; \
@@ -334,7 +335,7 @@ check-spares:
 # pitch; a spare inverter's output on a net
 check-spares-fails:
 	@mkdir -p $(CHECKS_DIR)/spares
-	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.0's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
 	@$(PYTHON) scripts/spare_bad_inputs.py --def $(SPARE)/final.def --spares $(SPARE)/spare_cells.txt \
 	  --out $(CHECKS_DIR)/spares/bad
 	@status=0; \
@@ -353,7 +354,7 @@ check-spares-fails:
 	  fi; \
 	done; \
 	log=$(CHECKS_DIR)/spares/bad_used_flop_floorplan.log; \
-	CHECK_LEVEL=margaret_mfnr_spare CHECK_DEF=$(CHECKS_DIR)/spares/bad/used_flop.def CHECK_SPARES=$(SPARE)/spare_cells.txt \
+	CHECK_LEVEL=$(SPARE_LEVEL) CHECK_DEF=$(CHECKS_DIR)/spares/bad/used_flop.def CHECK_SPARES=$(SPARE)/spare_cells.txt \
 	  MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; code=$$?; \
 	failed=$$(sed -n 's/^\([a-z -]*[a-z]\) *FAIL .*/\1/p' $$log | LC_ALL=C sort | tr '\n' ',' | sed 's/,$$//'); \
 	if [ $$code -ne 0 ] && [ "$$failed" = "scan chains complete,scan enable tree" ]; then \
@@ -363,14 +364,14 @@ check-spares-fails:
 	fi; \
 	exit $$status
 
-# Floorplan, pins, memories, taps and scan structure of release 2.0's latest
+# Floorplan, pins, memories, taps and scan structure of release 2.1's latest
 # layout (placed in CI, routed in make signoff), with the unused spare
 # flip-flops off the chains
 check-floorplan-spare:
 	@mkdir -p $(CHECKS_DIR)/outline
-	@test -n "$(call latest_def,$(SPARE))" || { echo "FAIL  floorplan: release 2.0's top has no layout"; exit 1; }
-	@echo "floorplan: release 2.0's top in $(call latest_def,$(SPARE)), log in $(CHECKS_DIR)/outline/spare_floorplan.log"
-	@CHECK_LEVEL=margaret_mfnr_spare CHECK_DEF=$(call latest_def,$(SPARE)) CHECK_SPARES=$(SPARE)/spare_cells.txt \
+	@test -n "$(call latest_def,$(SPARE))" || { echo "FAIL  floorplan: release 2.1's top has no layout"; exit 1; }
+	@echo "floorplan: release 2.1's top in $(call latest_def,$(SPARE)), log in $(CHECKS_DIR)/outline/spare_floorplan.log"
+	@CHECK_LEVEL=$(SPARE_LEVEL) CHECK_DEF=$(call latest_def,$(SPARE)) CHECK_SPARES=$(SPARE)/spare_cells.txt \
 	  MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/outline/spare_floorplan.log 2>&1; \
 	status=$$?; grep -E 'FAIL|failed' $(CHECKS_DIR)/outline/spare_floorplan.log; \
 	grep -q '^0 failed' $(CHECKS_DIR)/outline/spare_floorplan.log && [ $$status -eq 0 ]
@@ -378,7 +379,7 @@ check-floorplan-spare:
 # Column channels and spine of the routed top, and the cells in the channels
 check-outline-spare:
 	@mkdir -p $(CHECKS_DIR)/outline
-	@OUTLINE_LEVEL=margaret_mfnr_spare OUTLINE_DEF=$(SPARE)/final.def MACRO_LEFS="$(CHECKS_TOP_LEFS)" \
+	@OUTLINE_LEVEL=$(SPARE_LEVEL) OUTLINE_DEF=$(SPARE)/final.def MACRO_LEFS="$(CHECKS_TOP_LEFS)" \
 	  $(OPENROAD) scripts/outline.tcl > $(CHECKS_DIR)/outline/spare_channels.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/outline/spare_channels.log; [ $$status -eq 0 ]
 	@$(MAKE) --no-print-directory count-channel-cells CHANNEL_LEVEL_DIR=$(SPARE)
@@ -386,12 +387,12 @@ check-outline-spare:
 check-fanout-spare:
 	@PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(SPARE)/final.def $(addprefix --lef ,$(CHECKS_TOP_LEFS))
 
-# One master for all eight tiles in release 2.0's routed top
+# One master for all eight tiles in release 2.1's routed top
 check-latency-spare:
 	@PYTHONPATH=scripts $(PYTHON) scripts/tile_masters.py $(SPARE)/synth.v $(SPARE)/final.def
 
-valid-cases-on-spare-netlist: $(VALID_SRC)/applied $(VALID_CELL_MODELS)
-	@test -f $(SPARE)/final.def || { echo "FAIL  valid cases: release 2.0's top is not routed, no $(SPARE)/final.def"; exit 1; }
-	$(call def_netlist,$(SPARE)/final.def,$(CHECKS_DIR)/netlists/margaret_mfnr_spare_final.v,$(CHECKS_TOP_LEFS))
-	$(call valid_cases_run,spare_netlist,$(call valid_netlist_files,$(CHECKS_DIR)/netlists/margaret_mfnr_spare_final.v,$(VALID_SRC)))
+valid-cases-on-spare-netlist: $(MEND_SRC)/applied $(VALID_CELL_MODELS)
+	@test -f $(SPARE)/final.def || { echo "FAIL  valid cases: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	$(call def_netlist,$(SPARE)/final.def,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v,$(CHECKS_TOP_LEFS))
+	$(call valid_cases_run,spare_netlist,$(call mend_netlist_files,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v))
 	$(call valid_cases_passed,spare_netlist,$(VALID_CASES)/spare_netlist/sim.log,$$(cat $(VALID_CASES)/spare_netlist/exit_status))

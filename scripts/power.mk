@@ -38,7 +38,7 @@ endef
 
 $(eval $(call power_tables,margaret_mfnr_valid_reset,$(VALID_ECO),valid))
 $(eval $(call power_tables,margaret_mfnr_low_power,$(LOW_POWER),low-power))
-$(eval $(call power_tables,margaret_mfnr_spare,$(SPARE),spare))
+$(eval $(call power_tables,$(SPARE_LEVEL),$(SPARE),spare))
 
 # Release 1.3 against release 1.2 on the workload
 .PHONY: power-compare
@@ -48,11 +48,11 @@ power-compare:
 	  > $(POWER_DIR)/compare.rst
 	@head -1 $(POWER_DIR)/compare.rst
 
-# Release 2.0 against release 1.2 on the workload
+# Release 2.1 against release 1.2 on the workload
 .PHONY: power-compare-spare
 power-compare-spare:
 	@$(PYTHON) scripts/power_tables.py compare $(POWER_DIR)/margaret_mfnr_valid_reset_workload.tsv \
-	  $(POWER_DIR)/margaret_mfnr_spare_workload.tsv --title "release 1.2 -> 2.0, workload" \
+	  $(POWER_DIR)/$(SPARE_LEVEL)_workload.tsv --title "release 1.2 -> 2.1, workload" \
 	  > $(POWER_DIR)/compare_spare.rst
 	@head -1 $(POWER_DIR)/compare_spare.rst
 

@@ -468,6 +468,14 @@ proc repeat_long_net {net depth} {
       set share [expr {min(1.0, $step / max($distance, 1.0))}]
       lassign [off_tiles [expr {$driver_x + $share * ($centre_x - $driver_x)}] \
         [expr {$driver_y + $share * ($centre_y - $driver_y)}]] x y
+
+      # Shorten the step where moving off a tile took the repeater beyond
+      # it, since the wire before the repeater would break the slew limit.
+      for {set tries 0} {$tries < 4 && abs($x - $driver_x) + abs($y - $driver_y) > $step} {incr tries} {
+        set share [expr {$share * 0.7}]
+        lassign [off_tiles [expr {$driver_x + $share * ($centre_x - $driver_x)}] \
+          [expr {$driver_y + $share * ($centre_y - $driver_y)}]] x y
+      }
       set buffer [insert_buffer -buffer_cell $::long_net_repeater -load_pins $pins -location [list $x $y] \
         -buffer_name long_repeat -net_name long_net]
       join_region [$::block findInst [get_full_name $buffer]] $x $y
