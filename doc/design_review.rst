@@ -403,3 +403,54 @@ sign-off configuration.
        ties of at most 12 inputs each, 29 cells.
      - the spare-cell check's count by kind, which every one of the 247
        islands passes
+   * - DR-31
+     - A pixel reset cleared each input buffer, so a stream that had taken
+       the next burst's first quad while another was stalled lost it and
+       resumed a burst later. The join then paired two bursts, with no
+       error. A second reset during the drop after a first, and ports that
+       saw the reset's asynchronous fall at different edges, did the same.
+     - serious
+     - A pixel reset alone keeps the beats in the input buffers, and each
+       stream drops beats at its buffer's head until the next first quad of
+       a burst. The coarse stream tags each beat with the reference's burst
+       count, so its marker counts for the burst at which the reference
+       resumed or a later one. Only a pixel reset that meets an APB reset
+       empties the buffers.
+     - ``make mend-cases`` (the reference, one alternate or all alternates
+       stopped at a burst's last quad, and a second reset while the
+       reference drops beats) passing on release 2.1's RTL and netlists and
+       failing at all four on release 1.2's (``make mend-cases-on-valid``,
+       ``mend-cases-on-valid-netlist``), also played in ``pixel_reset``
+   * - DR-32
+     - A pixel reset cleared the receiver's acknowledge and restarted the
+       request synchronizer at 0. The receiver then raised its fetch for two
+       cycles and acknowledged the withdrawn request for one, so the APB side
+       missed the acknowledge, took the fetch and requested a set that the
+       pixel side already held. ``BUSY`` stayed set until the next burst.
+     - serious
+     - The acknowledge is held through a pixel reset until the request
+       falls, and the request synchronizer has no reset, so neither side
+       sees a pulse shorter than the other's clock.
+     - ``make mend-cases``: a pixel reset at every ``clk_pix`` offset from 0
+       to 40 after a commit, at five commit phases, with ``BUSY`` clear
+       within 20 ``apb_clk`` cycles and the set applied; release 1.2 keeps
+       ``BUSY`` set in 10 of the 205 trials
+   * - DR-33
+     - ``apb_pready`` followed the APB reset synchronizer's output, which
+       ``apb_rst_n`` clears at once, so it could fall inside the master's
+       setup window.
+     - serious
+     - A register of the synchronized reset drives ``apb_pready`` and resets
+       the register block, which so enters reset one edge after the port
+       has closed.
+     - the testbench's ``apb_pready`` monitors (a change away from an
+       ``apb_clk`` edge, low from the second edge of a reset, high from the
+       third after it), a read whose access phase ``apb_rst_n`` meets 50 ps
+       before its edge, and the port's structure and output timing in
+       release 2.1's layout (``runs/r22_reset_mend.rst``)
+   * - DR-34
+     - Releases 1.0.1 and 1.1 offer merged quads for up to four edges of a
+       pixel reset, against the AXI4-Stream reset rule.
+     - moderate
+     - Releases 1.0.1 to 2.0 are no longer offered for integration.
+     - *MARGARET-MFNR integration*, section *Hand-off files*

@@ -325,7 +325,7 @@ At power-up:
 4. Every ``tready`` stays low until the pixel side holds the committed set.
    Each active stream is then taken from its next first quad of a burst.
 
-Later, the two resets are independent:
+Later, either can be asserted alone, or both together:
 
 .. list-table::
    :header-rows: 1
@@ -333,16 +333,24 @@ Later, the two resets are independent:
    * - reset
      - effect
    * - ``rst_pix_n`` alone
-     - Every ``tready`` and, from release 1.2 on, ``merged_tvalid`` fall at
-       the first ``clk_pix`` edge after assertion. A merged quad that was
-       waiting at the port is dropped. After release the block asks for
-       the committed set and takes each stream again from its next
-       ``tuser[0]``, dropping the beats before it. Accumulators and replay
-       buffers are not cleared.
+     - Every ``tready`` and ``merged_tvalid`` fall at the first ``clk_pix``
+       edge after assertion. A merged quad that was waiting at the port is
+       dropped. After release the block asks for the committed set and
+       takes each stream again from its next ``tuser[0]``, dropping the
+       beats before it. Beats that a port took before the reset stay in
+       its buffer and count as taken, so sources that continue through the
+       reset resume at one burst. Accumulators and replay buffers are not
+       cleared.
    * - ``apb_rst_n`` alone
-     - The registers read their reset values and ``STATUS.VALID`` clears.
+     - ``apb_pready`` falls at the first ``apb_clk`` edge after assertion,
+       and an access that completes at that edge is taken normally. The
+       registers read their reset values and ``STATUS.VALID`` clears.
        Merging goes on with the settings that the pixel side holds, and a
        merged quad at the port stays offered.
+   * - both together
+     - As at power-up, and the input buffers are emptied as well, so each
+       stream is taken again from the next first quad of a burst at its
+       port.
 
 After ``apb_rst_n`` you must write and commit a new set before the next
 ``rst_pix_n``. Otherwise every ``tready`` stays low after that pixel reset
@@ -719,15 +727,19 @@ did not achieve (the 2,688 violations above).
 Hand-off files
 --------------
 
-The README names the commit of each release. ``make handoff`` builds the
-files of each level into ``build/handoff/<level>/``, ``<level>`` being
-``merge_tile``, ``margaret_mfnr`` (release 1.0.1's top),
-``margaret_mfnr_saturated`` (release 1.1's top, with ``STATUS.SATURATED``),
-``margaret_mfnr_valid_reset`` (release 1.2), ``margaret_mfnr_low_power``
-(release 1.3) or ``margaret_mfnr_spare`` (release 2.0, with the spare-cell
-table), from the routed layouts as they stand. The LEF and Liberty views are also
-committed under ``views/<level>/``. Both tops are the cell
-``margaret_mfnr``; integrate one of them.
+Release 2.1 is the release offered for integration. ``make handoff``
+builds the files of each level into ``build/handoff/<level>/``,
+``<level>`` being ``merge_tile`` or ``margaret_mfnr_reset_mend`` (release
+2.1's top, with the spare-cell table), from the routed layouts as they
+stand. The LEF and Liberty views are also committed under
+``views/<level>/``. The top is the cell ``margaret_mfnr``.
+
+Releases 1.0.1 to 2.0 are no longer offered for integration. Releases 1.0.1
+and 1.1 offer merged quads during a pixel reset, against the AXI4-Stream
+rule that ``TVALID`` is low while the reset is asserted (*AMBA AXI4-Stream
+Protocol Specification*, section Reset), and releases 1.0.1 to 2.0 hold
+the reset faults that release 2.1 mends (*MARGARET-MFNR release notes*).
+The README names the commit at which their files are built.
 
 .. list-table::
    :header-rows: 1
@@ -762,8 +774,8 @@ committed under ``views/<level>/``. Both tops are the cell
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 2.0's top (``margaret_mfnr_spare``) holds 247 islands of spare
-cells for later functional fixes made in the metal layers alone. Each
+Release 2.1's top (``margaret_mfnr_reset_mend``), like release 2.0's,
+holds 247 islands of spare cells for later functional fixes made in the metal layers alone. Each
 island has the same 29 cells: 15 multi-input gates (``NAND2xp5`` and
 ``NOR2xp33`` twice, ``NAND3xp33``, ``NOR3xp33``, ``AOI21xp5`` and
 ``OAI21xp5`` twice, ``AOI22xp5``, ``OAI22xp5``, ``AO22x1``, ``XOR2xp5``,
@@ -803,7 +815,7 @@ Their outputs are open.
      - as the west band
 
 The column channels hold only the planned repeaters and no island. The
-spare-cell table (``views/margaret_mfnr_spare/spare_cells.txt``) gives each
+spare-cell table (``views/margaret_mfnr_reset_mend/spare_cells.txt``) gives each
 island's place and its cells with their names and places, the grid points
 that were dropped, and each column-channel cell with its distance to the
 nearest island. Every placed cell of the top's own outside the channels

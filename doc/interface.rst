@@ -12,8 +12,14 @@ Every port is registered just inside its pin. Each ``tready`` and, from
 release 1.2 on, ``merged_tvalid`` are also gated by a register of the
 synchronized pixel reset, so they fall at the first ``clk_pix`` edge after
 ``rst_pix_n`` is asserted. ``merged_tvalid`` stays low through the reset
-and until a quad follows it. ``apb_pready`` is gated by the APB domain's
-synchronized reset, and ``apb_rst_n`` does not touch the output stream.
+and until a quad follows it. ``apb_pready`` is gated by a register of the
+APB domain's synchronized reset beside the port, so it changes only at
+``apb_clk`` edges. It falls at the first ``apb_clk`` edge after
+``apb_rst_n`` is asserted, and an access that completes at that edge is
+taken normally, because the register block enters reset only at the next
+edge. It rises at the third ``apb_clk`` edge after ``apb_rst_n`` rises, or
+the fourth where the release meets the first edge. ``apb_rst_n`` does not
+touch the output stream.
 
 The output register itself takes the pixel reset through the reset's
 three-stage distribution pipeline, so it works on for the first three
@@ -219,10 +225,9 @@ has no coarse data.
 
 The coarse stream may run ahead of the tiles by up to one tile row, and
 ``coarse_tready`` stays low while the next entry is still in use. A
-burst's first coarse beat is offered only after the burst's first
-reference quad has been taken. This holds by itself in use, because the
-coarse data of a burst is the block's own output of that burst's coarser
-level.
+burst's first coarse beat is offered only after the burst's first merged
+quad has left the block. This holds by itself in use, because the coarse
+data of a burst is the block's own output of that burst's coarser level.
 
 Output stream
 -------------
@@ -391,7 +396,17 @@ Where requests meet
        takes either the whole set or nothing
    * - ``rst_pix_n`` during a settings transfer
      - the APB side keeps ``BUSY`` and repeats the request; the pixel side
-       takes the whole set after its reset
+       takes the whole set after its reset. ``BUSY`` clears within 20
+       ``apb_clk`` cycles after ``rst_pix_n`` rises, wherever the reset
+       meets the transfer
+   * - ``rst_pix_n`` while one input stream has taken the next burst's first
+       quad and another has not
+     - every stream resumes at that burst (*After a reset*)
+   * - ``apb_rst_n`` in an access phase
+     - an access that completes at the first ``apb_clk`` edge after
+       ``apb_rst_n`` falls is taken normally, with its write done or its
+       read data returned. No access completes from the next edge until
+       ``apb_pready`` rises again
    * - ``merged_tready`` low against admission
      - the output FIFO fills, the drain stops, and admission stops after at
        most five tiles, so at most six tiles, the one in its live pass
@@ -442,7 +457,7 @@ Where requests meet
        ``merged_tready`` rises
    * - ``apb_rst_n`` alone
      - leaves the flag as it is, but clears the synchronizer with the
-       register block. A read that completes within three ``apb_clk``
+       register block. A read that completes within two ``apb_clk``
        cycles of ``apb_pready`` rising returns ``SATURATED`` as 0, and a
        later one returns the flag.
 
@@ -450,29 +465,48 @@ After a reset
 -------------
 
 After ``rst_pix_n``, every ``tready`` is low until the pixel side holds a
-committed set. Then each active input stream (the reference, the active
-alternates, and the coarse stream) has ``tready`` high and drops beats,
-each stream on its own, until a beat with ``tuser[0]`` set (for the coarse
-stream ``coarse_tuser[1]``). That beat and those after it are taken
-normally. So sources that continue through the reset resume at the next
-burst, and the streams stay aligned. The coarse stream's marker counts only
-once the reference stream has resynchronized, so both resume at the same
-burst. The DMA must therefore send no coarse data of a burst after the next
-burst's first reference quad, which holds in normal operation because a
-burst's coarse data is read while its own tiles are admitted. The first
-merged quad after the reset belongs to that burst, and no quad of the
-burst that the reset broke leaves after the first reset edge.
+committed set. Once a committed set exists, every active ``tready`` rises
+within 40 ``clk_pix`` cycles after ``rst_pix_n`` rises. Each input port
+keeps the beats that it took before the reset in its two-entry buffer. Each
+active input stream (the reference, the active alternates, and the coarse
+stream) then drops beats, each stream on its own, first those in its buffer
+and then those at its port, until a beat with ``tuser[0]`` set (for the
+coarse stream ``coarse_tuser[1]``). That beat and those after it are taken
+normally. So every stream resumes at the first burst whose first quad it
+had not yet passed on when the reset came, whether its port took that quad
+before or after the reset. Sources that continue through the reset
+therefore resume at the same burst, also where one stream had taken the
+next burst's first quad while another was still short of it, and whichever
+``clk_pix`` edge each port saw the reset at. The first merged quad after
+the reset belongs to that burst, and no quad of the burst that the reset
+broke leaves after the first reset edge. The burst runs with the set that
+the pixel side fetches after the reset, which is the last one committed.
+
+A coarse burst marker counts only for the burst at which the reference
+resumed or a later one, so the coarse stream resumes with the reference.
+This rests on the order of the coarse data (*Coarse stream*), and the DMA
+must also send no coarse data of a burst after the next burst's first
+reference quad. Both hold in use, because a burst's coarse data is the
+block's output of its coarser level and is read while its own tiles are
+admitted.
+
+Where ``rst_pix_n`` and ``apb_rst_n`` are asserted together, as at
+power-up, the input buffers are emptied as well, and each stream is taken
+again from the next first quad of a burst at its port. The buffers empty
+in every ``clk_pix`` cycle in which both synchronized resets are low, which
+holds for any overlap of at least three ``clk_pix`` cycles.
 
 After ``apb_rst_n``, registers read their reset values, ``VALID`` is clear,
 and the pixel side keeps merging with the set it holds. If ``rst_pix_n``
 follows before a new commit, every ``tready`` stays low until the next
 commit.
 
-In releases 1.1 and 1.2, reads during ``rst_pix_n`` complete normally and return
-``STATUS.SATURATED`` as 0 once the cleared flag has crossed. No read
-completes during ``apb_rst_n``, and after it ``SATURATED`` reads 0 for
-three ``apb_clk`` cycles although the flag keeps its value (*Where
-requests meet*).
+From release 1.1 on, reads during ``rst_pix_n`` complete normally and
+return ``STATUS.SATURATED`` as 0 once the cleared flag has crossed. No read
+completes during ``apb_rst_n`` after its first ``apb_clk`` edge, and after
+it ``SATURATED`` reads 0 for two ``apb_clk`` cycles although the flag keeps
+its value (*Where requests meet*). Before release 2.1, no read completes
+during ``apb_rst_n`` and ``SATURATED`` reads 0 for three cycles after it.
 
 Releases
 --------
@@ -492,3 +526,10 @@ Releases
      - ``merged_tvalid`` falls at the first ``clk_pix`` edge of a pixel
        reset, and a quad that the port did not offer never sets
        ``STATUS.SATURATED``
+   * - 2.0
+     - none; a new layout with islands of spare cells
+   * - 2.1
+     - the input streams resume at one burst after a pixel reset whatever
+       their buffers hold, ``BUSY`` clears after a pixel reset that meets a
+       settings transfer, and ``apb_pready`` changes only at ``apb_clk``
+       edges and falls one edge after ``apb_rst_n``

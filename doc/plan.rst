@@ -332,8 +332,10 @@ Clocks, resets and modes
 
 The two functional clocks are asynchronous. The only crossings are the
 settings handshake (request, acknowledge and fetch, each through a
-two-stage synchronizer) and the committed set, which the pixel side loads
-only while the synchronized request is held.
+two-stage synchronizer), the committed set, which the pixel side loads
+only while the synchronized request is held, the saturation flag, and the
+synchronized APB reset, which the pixel side samples through two flops to
+tell where the two resets meet.
 
 .. list-table::
    :header-rows: 1
@@ -343,11 +345,13 @@ only while the synchronized request is held.
      - minimum length
    * - ``rst_pix_n``
      - Clears the pixel pipeline, the tiles (through the tile reset pipeline),
-       the feeders and the output FIFO. The accumulators and replay buffers
-       are not cleared. The pixel side then asks the APB side for the
-       committed set, keeps every ``tready`` low until it holds it, and
-       afterwards drops beats on each active stream until that stream's
-       next first quad of a burst.
+       the feeders' control and the output FIFO. The accumulators, the replay
+       buffers and the beats in the input buffers are not cleared. The
+       pixel side then asks the APB side for the committed set, keeps every
+       ``tready`` low until it holds it, and afterwards drops beats on each
+       active stream, those in its input buffer first, until that stream's
+       next first quad of a burst. Where it meets ``apb_rst_n``, as at
+       power-up, the input buffers are emptied too.
      - 4 ``clk_pix`` cycles
    * - ``apb_rst_n``
      - Clears the staging registers to their reset values, the
@@ -369,8 +373,10 @@ synchronized reset beside its port, so it falls at the first ``clk_pix``
 edge after ``rst_pix_n`` is asserted, before the logic behind the port
 enters reset, and it rises only after that logic has left reset. A stream
 source therefore never sees a ready that changes between clock edges.
-``apb_pready`` is gated by the APB domain's synchronized reset. An APB
-access never waits on ``clk_pix``.
+``apb_pready`` is gated the same way by a register of the APB domain's
+synchronized reset, which also resets the register block, so the block
+enters reset one ``apb_clk`` edge after the port has closed. An APB access
+never waits on ``clk_pix``.
 
 After ``rst_pix_n`` alone the pixel side holds no settings. If the
 committed-valid flag is clear (after ``apb_rst_n`` or power-up), no set is
