@@ -165,7 +165,7 @@ SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xpro
 	check-ports-spare valid-cases-on-spare-netlist mend-cases mend-cases-on-netlist mend-cases-on-valid \
 	mend-cases-on-valid-netlist mend-cases-on-spare-netlist \
 	check-spares check-spares-fails check-floorplan-spare check-outline-spare check-fanout-spare \
-	check-latency-spare power-spare
+	check-latency-spare check-reset-structure power-spare
 OLDER_CHECKS := check-xprop check-xprop-saturated check-xprop-valid check-scan check-scan-valid check-flat-timing \
 	check-flat-timing-saturated check-flat-timing-valid check-ports check-ports-saturated check-ports-valid \
 	check-scan-low-power check-flat-timing-low-power check-ports-low-power check-ports-low-power-stages \

@@ -396,3 +396,33 @@ valid-cases-on-spare-netlist: $(MEND_SRC)/applied $(VALID_CELL_MODELS)
 	$(call def_netlist,$(SPARE)/final.def,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v,$(CHECKS_TOP_LEFS))
 	$(call valid_cases_run,spare_netlist,$(call mend_netlist_files,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v))
 	$(call valid_cases_passed,spare_netlist,$(VALID_CASES)/spare_netlist/sim.log,$$(cat $(VALID_CASES)/spare_netlist/exit_status))
+
+# Reset structure at the ports of release 2.1's routed netlist: the input
+# buffers emptied only where the two resets meet, apb_pready from one
+# register of the synchronized APB reset, which also resets the register
+# block, and the request's synchronizer free of the pixel reset. Release
+# 1.2's synthesized netlist must fail every item.
+.PHONY: check-reset-structure
+check-reset-structure: $(TILE)/merge_tile_SS.lib
+	@mkdir -p $(CHECKS_DIR)/reset_structure
+	@test -f $(SPARE)/final.def || { echo "FAIL  reset structure: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	@test -f $(VALID_ECO)/synth.v || { echo "FAIL  reset structure: no $(VALID_ECO)/synth.v"; exit 1; }
+	$(call def_netlist,$(SPARE)/final.def,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v,$(CHECKS_TOP_LEFS))
+	@status=0; \
+	log=$(CHECKS_DIR)/reset_structure/mend.log; \
+	echo "reset structure: release 2.1's routed netlist, log in $$log"; \
+	STRUCTURE_NETLIST=$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v STRUCTURE_TILE_LIB=$(TILE)/merge_tile_SS.lib \
+	  $(STA) scripts/reset_structure.tcl > $$log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|reset structure)' $$log; \
+	grep -q '^reset structure: 0 failed' $$log || status=1; \
+	log=$(CHECKS_DIR)/reset_structure/valid.log; \
+	echo "reset structure: release 1.2's synthesized netlist, which must fail every item, log in $$log"; \
+	STRUCTURE_NETLIST=$(VALID_ECO)/synth.v STRUCTURE_TILE_LIB=$(TILE)/merge_tile_SS.lib \
+	  $(STA) scripts/reset_structure.tcl > $$log 2>&1; \
+	passed=$$(grep -c '^PASS' $$log); failed=$$(grep -c '^FAIL' $$log); \
+	if [ $$passed -eq 0 ] && [ $$failed -eq 14 ]; then \
+	  echo "PASS  reset structure fails all $$failed items on release 1.2"; \
+	else \
+	  echo "FAIL  reset structure on release 1.2: $$passed passed, $$failed failed, expected 0 and 14"; status=1; \
+	fi; \
+	exit $$status
