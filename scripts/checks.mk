@@ -30,7 +30,7 @@ checks: check-slvt check-outline check-fanout check-latency check-xprop check-sc
 # and the routed layouts of the patched tops once their ECOs have run
 check-slvt:
 	@PYTHONPATH=scripts $(PYTHON) scripts/slvt_share.py merge_tile=$(TILE)/synth.v \
-	  $(addprefix merge_tile=,$(call latest_def,$(TILE))) $(CHECK_TOP_LEVEL)=$(CHECK_TOP)/synth.v \
+	  $(addprefix merge_tile=,$(call latest_def,$(TILE))) margaret_mfnr=$(CHECK_TOP)/synth.v \
 	  $(addprefix $(CHECK_TOP_LEVEL)=,$(call latest_def,$(CHECK_TOP)))
 
 # Starting utilization, aspect ratios and channels of the latest layouts
