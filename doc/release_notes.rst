@@ -2,12 +2,68 @@ MARGARET-MFNR release notes
 ===========================
 
 MARGARET-MFNR, the Laplacian-pyramid multi-frame merge of the camera ISP, is
-handed off as one hard block on ASAP7. Release 2.0 lays release 1.2's top
-out again with islands of spare cells for metal-only fixes; release 1.3
+handed off as one hard block on ASAP7. Release 2.1 mends the resets at the
+ports and is the one release offered for integration; release 2.0 lays
+release 1.2's top out again with islands of spare cells for metal-only
+fixes; release 1.3
 recovers power on the top's own cells without a change of function; release 1.2 drops ``merged_tvalid``
 at the first clock edge of a pixel reset; release 1.1 adds a read-only flag
 for clamped output; release 1.0.1 closes the port paths against the ISP's
 clock tree. Releases 1.0.1 to 1.3 all keep release 1.0's tile and outline.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 1.2's logic with one mend of the resets at the
+ports, as a patch after release 1.2's (``reset_mend/rtl.patch``), laid out
+again through every stage of the top's flow with release 2.0's islands of
+spare cells (``runs/r22_reset_mend.rst``). Its top is
+``margaret_mfnr_reset_mend`` in ``build/handoff/`` and ``views/``; the
+cell is still ``margaret_mfnr``. Pins, pin order, outline, power grid and
+the tile are release 2.0's.
+
+Release 2.1 mends four faults of the earlier releases:
+
+* After a pixel reset, a stream that had taken the next burst's first quad
+  into its input buffer while another stream was stalled lost it, so the
+  streams resumed a burst apart and every merged quad after was wrong. A
+  second reset during the drop after a first, and ports that saw the
+  reset's fall at different edges, did the same. The input buffers now
+  keep their beats through a pixel reset, and every stream resumes at the
+  first burst that it had not passed on (*MARGARET-MFNR interface*,
+  section After a reset). The buffers empty where a pixel reset meets an
+  APB reset, as at power-up.
+* ``STATUS.BUSY`` stayed set after a pixel reset that met a settings
+  transfer, until the next burst, so the documented sequence of polling
+  ``BUSY`` before a commit could hang. ``BUSY`` now clears within 20
+  ``apb_clk`` cycles after ``rst_pix_n`` rises, wherever the reset meets
+  the transfer.
+* ``apb_pready`` fell between ``apb_clk`` edges when ``apb_rst_n`` was
+  asserted. It now comes from a register and falls at the first
+  ``apb_clk`` edge; an access that completes at that edge is taken, and
+  ``apb_pready`` rises at the third edge after ``apb_rst_n`` rises.
+* Releases 1.0.1 and 1.1 offer merged quads during a pixel reset. Releases
+  1.0.1 to 2.0 are no longer offered for integration, and ``make signoff``
+  builds the tile and release 2.1 alone (*MARGARET-MFNR integration*,
+  section Hand-off files).
+
+The testbench adds the reset sequences of each fault, which fail on
+release 1.2's RTL and synthesized netlist and pass on release 2.1's RTL,
+synthesized and routed netlists (``make mend-cases``), and the reset
+structure at the ports is checked in the routed netlist (``make
+check-reset-structure``).
+
+Run K is release 2.1's whole sign-off with ``--record`` in the working
+build at commit 6d605f4, after the tile's: SIGNOFF PASS for both.
+Setup is +38.4 ps and hold +0.2 ps at sign-off (release 2.0: +16.4 and
++0.2 ps), IR drop 1.19%, power 227.15 mW, and the top's own power 44.885 mW
+meets release 2.0's goal of at most 45.1 mW, which release 2.0 missed at
+45.276 mW. All 152 of the project's checks pass on
+the tile and release 2.1 in the same build, the timing models of release
+2.1's top at every corner among them (``runs/signoff_table.rst``). Hold at
+sign-off is thinnest in scan shift, on the path from the APB reset
+synchronizer to the pixel side's new synchronizer of it; in function it
+is +5.9 ps.
 
 Release 2.0
 -----------

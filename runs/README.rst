@@ -207,6 +207,15 @@ estimate until routing.
      - 0 (global route)
      - 0
      - 12,093 (cells)
+   * - r22 K, release 2.1 (working build)
+     - top
+     - sign-off (whole run, --record)
+     - +38.4 (SS)
+     - 0
+     - +5.9 (FF), +0.2 (FF, shift)
+     - 0 (global route)
+     - 0
+     - 12,010 (cells)
 
 The pictures ``merge_tile_placed.png`` and ``margaret_mfnr_placed.png`` are
 written by ``scripts/picture.tcl`` from the placed layouts of r02 and r03.
@@ -277,3 +286,12 @@ clone of commit 9b57c95, whose excerpts are ``signoff_merge_tile.txt`` and
 release 2.0's routed top (``scripts/picture.tcl``), and
 ``margaret_mfnr_spare_islands.png`` marks its islands by region over the
 top's cells (``scripts/spare_picture.py``, ``make picture-spare``).
+
+``r22_reset_mend.rst`` is release 2.1, the mend of the resets at the ports
+laid out again with release 2.0's islands, and run K, its whole sign-off
+with ``--record`` and the project's checks in the working build at commit
+6d605f4. Its excerpts are ``signoff_merge_tile.txt`` and
+``signoff_margaret_mfnr_reset_mend.txt``, its table ``signoff_table.rst``,
+and ``margaret_mfnr_reset_mend_routed.png`` a picture of its routed top
+(``scripts/picture.tcl``, ``make picture-spare``). The excerpts and table
+of run J are in the history of these files.

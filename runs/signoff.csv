@@ -28,6 +28,21 @@ margaret_mfnr_low_power,setup_slack_ns,0.036091
 margaret_mfnr_low_power,synth_cells,46525
 margaret_mfnr_low_power,timed_endpoints,72358
 margaret_mfnr_low_power,wire_length_um,934605
+margaret_mfnr_reset_mend,bench_quads_per_kcycle,1000
+margaret_mfnr_reset_mend,cell_area_um2,12009.8
+margaret_mfnr_reset_mend,core_area_um2,94435
+margaret_mfnr_reset_mend,die_area_um2,95942.9
+margaret_mfnr_reset_mend,excepted_endpoints,5045
+margaret_mfnr_reset_mend,exceptions,18
+margaret_mfnr_reset_mend,hold_slack_ns,0.00021
+margaret_mfnr_reset_mend,max_delays_ns,14.952
+margaret_mfnr_reset_mend,own_power_mw,44.885
+margaret_mfnr_reset_mend,period_ns,0.952
+margaret_mfnr_reset_mend,power_mw,227.149
+margaret_mfnr_reset_mend,setup_slack_ns,0.038443
+margaret_mfnr_reset_mend,synth_cells,46684
+margaret_mfnr_reset_mend,timed_endpoints,72490
+margaret_mfnr_reset_mend,wire_length_um,938940
 margaret_mfnr_saturated,bench_quads_per_kcycle,1000
 margaret_mfnr_saturated,cell_area_um2,11501.3
 margaret_mfnr_saturated,core_area_um2,94435

@@ -1,5 +1,5 @@
-Sign-off table at commit 9b57c95
-================================
+Sign-off table at commit 6d605f4 with uncommitted changes
+=========================================================
 
 Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
 
@@ -8,28 +8,28 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
 
    * - figure
      - merge_tile
-     - margaret_mfnr_spare
+     - margaret_mfnr_reset_mend
    * - verdict
      - PASS
-     - OPEN
+     - PASS
    * - die area (um2)
      - 6,259
      - 95,943
    * - cells placed
      - 25,572
-     - 79,131
+     - 77,345
    * - utilization (%)
      - 61.1
      - 70.3
    * - setup, func SS (ps)
      - +16.9
-     - +16.4
+     - +38.4
    * - hold, func FF (ps)
      - +7.7
-     - +0.2
+     - +5.9
    * - setup, shift SS (ps)
      - +3169.2
-     - +3825.4
+     - +3824.5
    * - hold, shift FF (ps)
      - +7.7
      - +0.2
@@ -41,10 +41,10 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
      - 0
    * - power (mW)
      - 7.50
-     - 227.53
+     - 227.15
    * - top's own power (mW)
      - no such goal
-     - 45.276
+     - 44.885
    * - IR drop (%)
      - 0.19
      - 1.19
@@ -63,10 +63,10 @@ Checks of the sign-off command
 
    * - check
      - merge_tile
-     - margaret_mfnr_spare
+     - margaret_mfnr_reset_mend
    * - lock
-     - n/a
-     - n/a
+     - pass
+     - pass
    * - design
      - pass
      - pass
@@ -159,13 +159,13 @@ Checks of the sign-off command
      - pass
    * - goals
      - pass
-     - open
+     - pass
    * - faults
      - n/a
      - n/a
    * - record
      - pass
-     - pass
+     - n/a
 
 Project checks
 --------------
@@ -179,17 +179,7 @@ Project checks
      - PASS
    * - merge_tile     build/merge_tile/final.def: 4076 of 25572 cells SLVT, 15.9% (limit 25%)
      - PASS
-   * - margaret_mfnr  build/margaret_mfnr/synth.v: 1501 of 46247 cells SLVT, 3.2% (limit 25%)
-     - PASS
-   * - margaret_mfnr  build/margaret_mfnr/final.def: 6867 of 70152 cells SLVT, 9.8% (limit 25%)
-     - PASS
-   * - margaret_mfnr_saturated build/margaret_mfnr_saturated/final.def: 6869 of 70360 cells SLVT, 9.8% (limit 25%)
-     - PASS
-   * - margaret_mfnr_valid_reset build/margaret_mfnr_valid_reset/final.def: 6869 of 70358 cells SLVT, 9.8% (limit 25%)
-     - PASS
-   * - margaret_mfnr_low_power build/margaret_mfnr_low_power/final.def: 6829 of 69893 cells SLVT, 9.8% (limit 25%)
-     - PASS
-   * - margaret_mfnr_spare build/margaret_mfnr_spare/final.def: 5302 of 79131 cells SLVT, 6.7% (limit 25%)
+   * - margaret_mfnr_reset_mend build/margaret_mfnr_reset_mend/final.def: 4655 of 77345 cells SLVT, 6.0% (limit 25%)
      - PASS
    * - starting utilization         57.4% of a 5878.7 um2 core in scan.def, target 58% within 1 point
      - PASS
@@ -197,7 +187,7 @@ Project checks
      - PASS
    * - utilization                  61.1% of the core without fill in final.def, band 52% to 64% around the 58% start
      - PASS
-   * - margaret_mfnr aspect ratio: die 437.62 x 219.24 um, width over height 1.996, target 2
+   * - margaret_mfnr_reset_mend aspect ratio: die 437.62 x 219.24 um, width over height 1.996, target 2
      - PASS
    * - column channels              2 rows, gaps 3.996 3.996 3.996 3.996 3.996 3.996 um, widest 3.996 (limit 10)
      - PASS
@@ -229,9 +219,9 @@ Project checks
      - PASS
    * - smallest replay offset with a right merge 11 cycles, so the weight latency is at most 11, limit 26
      - PASS
-   * - tile masters in build/margaret_mfnr/synth.v: 8 of 8 instances, masters ['merge_tile']
+   * - tile masters in build/margaret_mfnr_reset_mend/synth.v: 8 of 8 instances, masters ['merge_tile']
      - PASS
-   * - tile masters in build/margaret_mfnr/final.def: 8 of 8 instances, masters ['merge_tile']
+   * - tile masters in build/margaret_mfnr_reset_mend/final.def: 8 of 8 instances, masters ['merge_tile']
      - PASS
    * - alt7_tready known in all 437 clk_pix cycles after reset
      - PASS
@@ -269,51 +259,51 @@ Project checks
      - PASS
    * - apb_prdata known in a read of STATUS after reset
      - PASS
-   * - chain 0: 98 bits out after 2664 cycles, as sent
+   * - chain 0: 97 bits out after 2667 cycles, as sent
      - PASS
-   * - chain 1: 96 bits out after 2666 cycles, as sent
+   * - chain 1: 96 bits out after 2668 cycles, as sent
      - PASS
-   * - chain 2: 97 bits out after 2665 cycles, as sent
+   * - chain 2: 97 bits out after 2667 cycles, as sent
      - PASS
-   * - chain 3: 96 bits out after 2666 cycles, as sent
+   * - chain 3: 96 bits out after 2668 cycles, as sent
      - PASS
-   * - chain 4: 97 bits out after 2665 cycles, as sent
+   * - chain 4: 97 bits out after 2667 cycles, as sent
      - PASS
-   * - chain 5: 96 bits out after 2666 cycles, as sent
+   * - chain 5: 96 bits out after 2668 cycles, as sent
      - PASS
-   * - chain 6: 97 bits out after 2665 cycles, as sent
+   * - chain 6: 97 bits out after 2667 cycles, as sent
      - PASS
-   * - chain 7: 96 bits out after 2666 cycles, as sent
+   * - chain 7: 96 bits out after 2668 cycles, as sent
      - PASS
-   * - chain 8: 97 bits out after 2665 cycles, as sent
+   * - chain 8: 97 bits out after 2667 cycles, as sent
      - PASS
-   * - chain 9: 96 bits out after 2666 cycles, as sent
+   * - chain 9: 96 bits out after 2668 cycles, as sent
      - PASS
-   * - chain 10: 97 bits out after 2665 cycles, as sent
+   * - chain 10: 97 bits out after 2667 cycles, as sent
      - PASS
-   * - chain 11: 96 bits out after 2666 cycles, as sent
+   * - chain 11: 96 bits out after 2668 cycles, as sent
      - PASS
-   * - chain 12: 97 bits out after 2665 cycles, as sent
+   * - chain 12: 97 bits out after 2667 cycles, as sent
      - PASS
-   * - chain 13: 96 bits out after 2666 cycles, as sent
+   * - chain 13: 96 bits out after 2668 cycles, as sent
      - PASS
-   * - chain 14: 97 bits out after 2665 cycles, as sent
+   * - chain 14: 97 bits out after 2667 cycles, as sent
      - PASS
-   * - chain 15: 96 bits out after 2666 cycles, as sent
+   * - chain 15: 96 bits out after 2668 cycles, as sent
      - PASS
    * - hierarchy SS setup slack           WNS 12.7 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy SS hold slack            WNS 14.0 ps, TNS 0.0 ps
+   * - hierarchy SS hold slack            WNS 12.7 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy SS insertion delay       508.0 to 583.4 ps at the registers, mean 557.9 ps, limit 595 ps
+   * - hierarchy SS insertion delay       512.0 to 578.4 ps at the registers, mean 556.3 ps, limit 595 ps
      - PASS
-   * - hierarchy SS clock skew            75.4 ps, limit 100 ps
+   * - hierarchy SS clock skew            66.3 ps, limit 100 ps
      - PASS
-   * - hierarchy FF setup slack           WNS 248.7 ps, TNS 0.0 ps
+   * - hierarchy FF setup slack           WNS 244.3 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy FF hold slack            WNS 1.6 ps, TNS 0.0 ps
+   * - hierarchy FF hold slack            WNS 4.9 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy FF clock skew            50.4 ps, limit 100 ps
+   * - hierarchy FF clock skew            40.5 ps, limit 100 ps
      - PASS
    * - stage rule: merge_tile final, 0 of 14 stages under 524 ps
      - PASS
@@ -323,131 +313,103 @@ Project checks
      - PASS
    * - models merge_tile FF: 100 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +2.86 ps at setup live_ref[63] fall
      - PASS
-   * - models margaret_mfnr SS: output_early apb_pready fall differs by -26.33 ps (pessimistic)
-     - FAIL
-   * - models margaret_mfnr SS: 148 constraints, 1 over 8 ps optimistic or 25 ps pessimistic, worst -26.33 ps at output_early apb_pready fall
-     - FAIL
-   * - models margaret_mfnr TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -12.62 ps at output_early apb_pready fall
+   * - models margaret_mfnr_reset_mend SS: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +15.37 ps at hold alt7_tdata[63] fall
      - PASS
-   * - models margaret_mfnr FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -13.10 ps at output_early apb_pready fall
+   * - models margaret_mfnr_reset_mend TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +9.27 ps at hold alt7_tdata[63] fall
      - PASS
-   * - models margaret_mfnr_saturated SS: output_early apb_pready fall differs by -30.33 ps (pessimistic)
-     - FAIL
-   * - models margaret_mfnr_saturated SS: 148 constraints, 1 over 8 ps optimistic or 25 ps pessimistic, worst -30.33 ps at output_early apb_pready fall
-     - FAIL
-   * - models margaret_mfnr_saturated TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -14.41 ps at output_early apb_pready fall
+   * - models margaret_mfnr_reset_mend FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +5.79 ps at setup scan_in[15] fall
      - PASS
-   * - models margaret_mfnr_saturated FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -15.36 ps at output_early apb_pready fall
+   * - SS west input setup           18.1 ps, alt1_tvalid to u_feed_alt1.skid_beat[31]$_DFFE_PP_/D
      - PASS
-   * - models margaret_mfnr_valid_reset SS: output_early apb_pready fall differs by -30.33 ps (pessimistic)
-     - FAIL
-   * - models margaret_mfnr_valid_reset SS: 148 constraints, 1 over 8 ps optimistic or 25 ps pessimistic, worst -30.33 ps at output_early apb_pready fall
-     - FAIL
-   * - models margaret_mfnr_valid_reset TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -14.41 ps at output_early apb_pready fall
+   * - SS west input hold           141.5 ps, ref_tdata[1] to u_feed_ref.head_beat[1]$_DFFE_PP_/D
      - PASS
-   * - models margaret_mfnr_valid_reset FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -15.36 ps at output_early apb_pready fall
+   * - SS west output setup         226.0 ps, u_feed_alt5.ready_q$_DFF_P_/QN to alt5_tready
      - PASS
-   * - models margaret_mfnr_low_power SS: output_early apb_pready fall differs by -30.88 ps (pessimistic)
-     - FAIL
-   * - models margaret_mfnr_low_power SS: 148 constraints, 1 over 8 ps optimistic or 25 ps pessimistic, worst -30.88 ps at output_early apb_pready fall
-     - FAIL
-   * - models margaret_mfnr_low_power TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -14.40 ps at output_early apb_pready fall
+   * - SS west output hold           55.7 ps, u_feed_alt0.port_reset_q$_DFF_P_/QN to alt0_tready
      - PASS
-   * - models margaret_mfnr_low_power FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -15.72 ps at output_early apb_pready fall
+   * - SS east input setup           53.6 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[2]$_DFF_P_/D
      - PASS
-   * - models margaret_mfnr_spare SS: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +14.96 ps at hold alt0_tdata[0] fall
+   * - SS east input hold           123.1 ps, merged_tready to u_backend.u_drain.reserved_q[3]$_DFF_P_/D
      - PASS
-   * - models margaret_mfnr_spare TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -10.69 ps at output_early apb_pready fall
+   * - SS east output setup         250.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
      - PASS
-   * - models margaret_mfnr_spare FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst -8.03 ps at output_early apb_pready fall
+   * - SS east output hold           37.9 ps, u_backend.u_drain.u_fifo.out_data_q[17]$_DFF_P_/QN to merged_tdata[17]
      - PASS
-   * - SS west input setup            6.3 ps, alt4_tvalid to u_feed_alt4.skid_beat[39]$_DFFE_PP_/D
+   * - SS south input setup          27.5 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
      - PASS
-   * - SS west input hold           182.5 ps, alt7_tuser[0] to u_feed_alt7.skid_beat[38]$_DFFE_PP_/D
+   * - SS south input hold          168.1 ps, coarse_tdata[34] to u_backend.u_coarse.g_skid[1].entry_q[34]$_DFF_P_/D
      - PASS
-   * - SS west output setup         304.1 ps, u_feed_alt7.ready_q$_DFF_P_/QN to alt7_tready
+   * - SS south output setup        202.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - SS west output hold           41.1 ps, u_feed_alt2.port_reset_q$_DFF_P_/QN to alt2_tready
+   * - SS south output hold         101.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - SS east input setup           32.0 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[2]$_DFF_P_/D
+   * - SS north/APB input setup     774.2 ps, apb_paddr[2] to u_apb.prdata_q[9]$_SDFF_PP0_/D
      - PASS
-   * - SS east input hold           134.3 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
+   * - SS north/APB input hold      116.5 ps, apb_pwdata[3] to u_apb.staging_frames[3]$_SDFFE_PP1P_/D
      - PASS
-   * - SS east output setup         241.3 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
+   * - SS north/APB output setup   1582.0 ps, u_apb.port_reset_q$_DFF_P_/QN to apb_pready
      - PASS
-   * - SS east output hold           47.0 ps, u_backend.u_drain.u_fifo.out_data_q[38]$_DFF_P_/QN to merged_tdata[38]
+   * - SS north/APB output hold      95.0 ps, u_apb.prdata_q[16]$_DFF_P_/QN to apb_prdata[16]
      - PASS
-   * - SS south input setup          14.6 ps, coarse_tdata[40] to u_backend.u_coarse.g_skid[1].entry_q[40]$_DFF_P_/D
+   * - SS north/scan input setup    191.4 ps, scan_in[12] to u_backend.u_coarse.g_skid[0].entry_q[30]$_DFF_P_/SI
      - PASS
-   * - SS south input hold          157.5 ps, coarse_tvalid to u_backend.u_coarse.skid_write_q$_DFFE_PP_/D
+   * - SS north/scan input hold     166.7 ps, scan_in[9] to u_return_hop5.merge_data[27]$_DFF_P_/SI
      - PASS
-   * - SS south output setup        188.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+   * - SS north/scan output setup   230.0 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
      - PASS
-   * - SS south output hold         100.0 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
+   * - SS north/scan output hold    113.6 ps, u_tile5/replay_ref_q[56]$_DFF_P_/QN to scan_out[10]
      - PASS
-   * - SS north/APB input setup     773.7 ps, apb_paddr[2] to u_apb.prdata_q[3]$_SDFF_PP0_/D
+   * - FF west input setup          267.9 ps, alt1_tvalid to u_feed_alt1.skid_beat[31]$_DFFE_PP_/D
      - PASS
-   * - SS north/APB input hold      143.6 ps, apb_pwdata[2] to u_apb.staging_window[1][2]$_DFFE_PP_/D
+   * - FF west input hold            64.5 ps, ref_tdata[1] to u_feed_ref.head_beat[1]$_DFFE_PP_/D
      - PASS
-   * - SS north/APB output setup   1548.0 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
+   * - FF west output setup         399.1 ps, u_feed_alt5.ready_q$_DFF_P_/QN to alt5_tready
      - PASS
-   * - SS north/APB output hold      82.6 ps, u_apb.prdata_q[6]$_SDFF_PP0_/QN to apb_prdata[6]
+   * - FF west output hold           14.7 ps, u_feed_alt0.port_reset_q$_DFF_P_/QN to alt0_tready
      - PASS
-   * - SS north/scan input setup    221.1 ps, scan_in[1] to u_feed_alt7.skid_beat[58]$_DFFE_PP_/SI
+   * - FF east input setup          252.0 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[2]$_DFF_P_/D
      - PASS
-   * - SS north/scan input hold     195.3 ps, scan_in[8] to u_return_hop4.merge_data[0]$_DFF_P_/SI
+   * - FF east input hold            69.2 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
      - PASS
-   * - SS north/scan output setup   289.6 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+   * - FF east output setup         376.9 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
      - PASS
-   * - SS north/scan output hold    130.0 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+   * - FF east output hold            8.9 ps, u_backend.u_drain.u_fifo.out_data_q[17]$_DFF_P_/QN to merged_tdata[17]
      - PASS
-   * - FF west input setup          257.1 ps, alt4_tvalid to u_feed_alt4.skid_beat[3]$_DFFE_PP_/D
+   * - FF south input setup         237.9 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
      - PASS
-   * - FF west input hold            82.5 ps, alt4_tdata[53] to u_feed_alt4.skid_beat[53]$_DFFE_PP_/D
+   * - FF south input hold           73.1 ps, coarse_tdata[44] to u_backend.u_coarse.g_skid[0].entry_q[44]$_DFF_P_/D
      - PASS
-   * - FF west output setup         432.7 ps, u_feed_alt7.ready_q$_DFF_P_/QN to alt7_tready
+   * - FF south output setup        323.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - FF west output hold            9.6 ps, u_feed_alt2.port_reset_q$_DFF_P_/QN to alt2_tready
+   * - FF south output hold          44.4 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - FF east input setup          243.2 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[2]$_DFF_P_/D
+   * - FF north/APB input setup    1329.1 ps, apb_paddr[8] to u_apb.prdata_q[7]$_SDFF_PP0_/D
      - PASS
-   * - FF east input hold            73.8 ps, merged_tready to u_backend.u_drain.reserved_q[2]$_DFF_P_/D
+   * - FF north/APB input hold       76.1 ps, apb_pwdata[3] to u_apb.staging_frames[3]$_SDFFE_PP1P_/D
      - PASS
-   * - FF east output setup         377.6 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
+   * - FF north/APB output setup   1759.7 ps, u_apb.port_reset_q$_DFF_P_/QN to apb_pready
      - PASS
-   * - FF east output hold           10.6 ps, u_backend.u_drain.u_fifo.out_data_q[38]$_DFF_P_/QN to merged_tdata[38]
+   * - FF north/APB output hold      11.2 ps, u_apb.prdata_q[14]$_SDFF_PP0_/QN to apb_prdata[14]
      - PASS
-   * - FF south input setup         248.4 ps, coarse_tvalid to u_backend.u_coarse.skid_write_q$_DFFE_PP_/D
+   * - FF north/scan input setup    454.5 ps, scan_in[7] to u_backend.u_drain.u_reciprocal.quotient_q[9][5]$_DFF_P_/SI
      - PASS
-   * - FF south input hold           82.6 ps, coarse_tvalid to u_backend.u_coarse.skid_write_q$_DFFE_PP_/D
+   * - FF north/scan input hold      79.0 ps, scan_in[9] to u_return_hop5.merge_data[27]$_DFF_P_/SI
      - PASS
-   * - FF south output setup        323.6 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+   * - FF north/scan output setup   492.0 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
      - PASS
-   * - FF south output hold          37.8 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
-     - PASS
-   * - FF north/APB input setup    1324.5 ps, apb_paddr[7] to u_apb.prdata_q[8]$_SDFF_PP0_/D
-     - PASS
-   * - FF north/APB input hold       91.1 ps, apb_pwdata[2] to u_apb.staging_window[1][2]$_DFFE_PP_/D
-     - PASS
-   * - FF north/APB output setup   1750.8 ps, u_rst_apb_sync.second_stage$_DFF_PN0_/QN to apb_pready
-     - PASS
-   * - FF north/APB output hold      10.6 ps, u_apb.prdata_q[0]$_SDFF_PP0_/QN to apb_prdata[0]
-     - PASS
-   * - FF north/scan input setup    462.4 ps, scan_in[5] to u_backend.u_coarse.g_skid[0].entry_q[21]$_DFF_P_/SI
-     - PASS
-   * - FF north/scan input hold     104.7 ps, scan_in[8] to u_return_hop4.merge_data[0]$_DFF_P_/SI
-     - PASS
-   * - FF north/scan output setup   502.6 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
-     - PASS
-   * - FF north/scan output hold     60.2 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
+   * - FF north/scan output hold     53.0 ps, u_tile5/replay_ref_q[56]$_DFF_P_/QN to scan_out[10]
      - PASS
    * - valid cases: spare_netlist
      - PASS
-   * - valid cases: valid_netlist
+   * - mend cases: mend_rtl
      - PASS
-   * - valid cases: saturated_rtl fails at all 7 pixel resets and at the read during the reset
+   * - mend cases: mend_netlist
      - PASS
-   * - valid cases: saturated_netlist fails at all 7 pixel resets and at the read during the reset
+   * - mend cases: valid_rtl fails at all 4 sequences, keeps BUSY set after 10 resets and drops the read at the APB reset
+     - PASS
+   * - mend cases: valid_netlist fails at all 4 sequences, keeps BUSY set after 10 resets and drops the read at the APB reset
+     - PASS
+   * - mend cases: spare_netlist
      - PASS
    * - spare check fails on used_flop: spare inputs,used spare flip-flops
      - PASS
@@ -473,9 +435,47 @@ Project checks
      - PASS
    * - hop replay reference: 256 registers, worst 4 loads at u_column_hop3.replay_ref[9]$_DFF_P_ (limit 24)
      - PASS
-   * - tile masters in build/margaret_mfnr_spare/synth.v: 8 of 8 instances, masters ['merge_tile']
+   * - tile masters in build/margaret_mfnr_reset_mend/synth.v: 8 of 8 instances, masters ['merge_tile']
      - PASS
-   * - tile masters in build/margaret_mfnr_spare/final.def: 8 of 8 instances, masters ['merge_tile']
+   * - tile masters in build/margaret_mfnr_reset_mend/final.def: 8 of 8 instances, masters ['merge_tile']
+     - PASS
+   * - feeder ref buffer              2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - feeder alt0 buffer             2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - feeder alt1 buffer             2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - feeder alt2 buffer             2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - feeder alt3 buffer             2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - feeder alt4 buffer             2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - feeder alt5 buffer             2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - feeder alt6 buffer             2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - feeder alt7 buffer             2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
+     - PASS
+   * - coarse port buffer             4 flags, emptied by {{u_reset_pipe.both_stage3[1]$_DFF_P_}}, pixel reset {{u_reset_pipe.stage3[6]$_DFF_P_}}
+     - PASS
+   * - apb_pready from a register     starts {{u_apb.port_reset_q$_DFF_P_}}
+     - PASS
+   * - apb_pready register's data     starts {apb_rst_n test_mode {u_rst_apb_sync.second_stage$_DFF_PN0_}}
+     - PASS
+   * - register block reset           6 registers, starts 30, port register {{u_apb.port_reset_q$_DFF_P_}}, synchronizer {}
+     - PASS
+   * - request synchronizer           2 registers, starts {{u_apb.request$_SDFFE_PP0P_} {u_sync_request.first_stage$_DFF_P_}}
+     - PASS
+   * - reset structure fails all 14 items on release 1.2
+     - PASS
+   * - merge_tile     build/merge_tile/synth.v: 3972 of 23173 cells SLVT, 17.1% (limit 25%)
+     - PASS
+   * - merge_tile     build/merge_tile/final.def: 4076 of 25572 cells SLVT, 15.9% (limit 25%)
+     - PASS
+   * - margaret_mfnr  build/margaret_mfnr_reset_mend/synth.v: 1672 of 46684 cells SLVT, 3.6% (limit 25%)
+     - PASS
+   * - margaret_mfnr_reset_mend build/margaret_mfnr_reset_mend/final.def: 4655 of 77345 cells SLVT, 6.0% (limit 25%)
      - PASS
    * - macro power: macro_power_mw is the 8 tiles and 14 register files within 0.005 mW, and the rest is the top's own cells
      - PASS
