@@ -116,6 +116,11 @@ pending), and ``apb_pready`` after the third ``apb_clk`` edge after
 ``apb_rst_n`` rose, in every reset of the 14 runs (a probe beside the
 testbench). The interface gives 40 cycles and the third edge.
 
+Where a set loads at a burst boundary, ``ref_tvalid`` stays high with
+``ref_tready`` low for 234 ``clk_pix`` cycles on release 2.1's RTL and on
+release 1.2's alike (the ``bursts`` run, a probe beside the testbench), and the throughput figure
+stays 1000 quads per 1,000 cycles.
+
 The edge faults cannot be shown by a simulation without delays. ``make
 check-reset-structure`` shows the structure in release 2.1's routed netlist
 and fails all 14 of its items on release 1.2's synthesized netlist:
