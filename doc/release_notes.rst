@@ -54,7 +54,9 @@ structure at the ports is checked in the routed netlist (``make
 check-reset-structure``).
 
 Run K is release 2.1's whole sign-off with ``--record`` in the working
-build at commit 6d605f4, after the tile's: SIGNOFF PASS for both.
+build at commit 6d605f4, after the tile's: SIGNOFF PASS for both, and
+both pass ``signoff run --release`` at the release commit e48abb6
+(``runs/release_2.1.txt``).
 Setup is +38.4 ps and hold +0.2 ps at sign-off (release 2.0: +16.4 and
 +0.2 ps), IR drop 1.19%, power 227.15 mW, and the top's own power 44.885 mW
 meets release 2.0's goal of at most 45.1 mW, which release 2.0 missed at

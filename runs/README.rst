@@ -293,5 +293,6 @@ with ``--record`` and the project's checks in the working build at commit
 6d605f4. Its excerpts are ``signoff_merge_tile.txt`` and
 ``signoff_margaret_mfnr_reset_mend.txt``, its table ``signoff_table.rst``,
 and ``margaret_mfnr_reset_mend_routed.png`` a picture of its routed top
-(``scripts/picture.tcl``, ``make picture-spare``). The excerpts and table
-of run J are in the history of these files.
+(``scripts/picture.tcl``, ``make picture-spare``). ``release_2.1.txt``
+holds both levels' verdicts under ``signoff run --release``. The excerpts
+and table of run J are in the history of these files.

@@ -223,6 +223,10 @@ failed at first on its own label for the synthesized netlist (it named
 the level where the netlist's module is ``margaret_mfnr``); it was fixed
 and run again, and the table was written from the run of each target.
 
+Both levels pass ``signoff run --release`` at commit e48abb6, the tile
+with 29 checks and release 2.1's top with 32, ``record`` among them
+(``runs/release_2.1.txt``).
+
 Not run or left open
 --------------------
 
@@ -231,7 +235,6 @@ Not run or left open
   twice at 2 and 4 threads before the 8-thread runs that are recorded
   (the layout's stamps hold the thread count); the tile's final DEF at 8
   threads equals a fresh clone's (the local CI's) byte for byte.
-* ``signoff run --release`` was not run on release 2.1.
 * DRC was drawn with the default seed only on release 2.1's layout (194
   of 968 windows).
 * The coarse stream's order after a pixel reset rests on the rule that a
