@@ -365,3 +365,43 @@ island windows, and 7 of the 226 windows that no earlier layout had drawn.
 A third seed (33) was started beside run J and stopped when the disk
 filled; it was not run again. About 121 island windows and 219 of the
 never-drawn windows stay undrawn on release 2.0.
+
+Release 2.1
+-----------
+
+Release 2.1's layout is new again. Its whole sign-off (run K) drew the
+default windows, and seeds 5, 102 and 33 were run on it with ``signoff run
+signoff/margaret_mfnr_reset_mend.toml --only drc --seed N -j 4``, three at
+a time. A seed draws the same windows on every layout, so the default draw
+and seeds 5 and 102 cover the about 377 windows counted on release 2.0's
+layout, 233 of them with islands, and seed 33 adds windows that were not
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - judged markers
+     - stock markers
+     - time
+   * - the whole run (run K)
+     - 8
+     - 0
+     - 110,063
+     - in the run
+   * - seed 5
+     - 4
+     - 0
+     - 112,782
+     - 2,062 s
+   * - seed 102
+     - 4
+     - 0
+     - 113,245
+     - 2,043 s
+   * - seed 33
+     - 4
+     - 0
+     - 110,532
+     - 2,089 s

@@ -235,8 +235,9 @@ Not run or left open
   twice at 2 and 4 threads before the 8-thread runs that are recorded
   (the layout's stamps hold the thread count); the tile's final DEF at 8
   threads equals a fresh clone's (the local CI's) byte for byte.
-* DRC was drawn with the default seed only on release 2.1's layout (194
-  of 968 windows).
+* DRC was drawn with the default windows and seeds 5, 102 and 33 on
+  release 2.1's layout, with no judged marker (``runs/drc_seeds.rst``);
+  the other windows were not drawn on it.
 * The coarse stream's order after a pixel reset rests on the rule that a
   burst's coarse data is offered only after its first merged quad has
   left. A source that offered it earlier, while the burst's first
