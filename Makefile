@@ -8,11 +8,14 @@ VALID_ECO := build/margaret_mfnr_valid_reset
 VALID_SRC := build/eco_valid_reset/src
 # the power recovery of release 1.3, an ECO on release 1.2's routed top
 LOW_POWER := build/margaret_mfnr_low_power
-# release 2.1, a new layout with islands of spare cells of release 1.2's
-# logic and the mend of the resets at the ports, on a copy of its sources
-SPARE_LEVEL := margaret_mfnr_reset_mend
-SPARE := build/$(SPARE_LEVEL)
+# release 2.1, release 1.2's logic with the mend of the resets at the
+# ports, on a copy of its sources
 MEND_SRC := build/reset_mend/src
+# release 2.2, a new layout with islands of spare cells of release 2.1's
+# logic and the coarse port's resynchronization, on a copy of its sources
+SPARE_LEVEL := margaret_mfnr_coarse_resync
+SPARE := build/$(SPARE_LEVEL)
+RESYNC_SRC := build/coarse_resync/src
 
 include tools/tools.mk
 include tools/valid_cases.mk
@@ -20,6 +23,8 @@ include eco/eco.mk
 include eco_valid_reset/eco.mk
 include eco_valid_reset/cases.mk
 include reset_mend/mend.mk
+include coarse_resync/resync.mk
+include coarse_resync/cases.mk
 include reset_mend/cases.mk
 include scripts/mutants.mk
 
@@ -140,30 +145,32 @@ model-tests:
 	$(PYTHON) -m unittest discover -s model -v
 
 # the project's test command
-# The function checks of the tile and of release 2.1 run here, and the top's
-# flow runs through placement on release 2.1's floorplan with its islands,
-# with the floorplan check and the early sign-off run on it.
-CHECK_STEPS := model-tests function-tile model-tests-mend function-spare place-tile flow-check-tile equiv-placed-tile \
+# The function checks of the tile and of release 2.2 and release 2.2's
+# coarse resynchronization cases run here, and the top's flow runs through
+# placement on release 2.2's floorplan with its islands, with the floorplan
+# check and the early sign-off run on it.
+CHECK_STEPS := model-tests function-tile model-tests-resync function-spare resync-cases resync-cases-on-mend place-tile flow-check-tile equiv-placed-tile \
 	check-tile early-tile abstract-tile place-spare check-floorplan-spare early-spare
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
 
 .PHONY: flow-check-tile equiv-placed-tile function-top function-tile early-tile early-top model-tests check
 
-# Whole sign-off: the tile and release 2.1's top to GDS, release 2.0's
-# floorplan as the start of release 2.1's frozen pins, the hand-off views that
+# Whole sign-off: the tile and release 2.2's top to GDS, release 2.0's
+# floorplan as the start of release 2.2's frozen pins, the hand-off views that
 # sign-off compares with the committed ones, the sign-off command on the
-# tile and on release 2.1's top, the project's own checks of both (the
+# tile and on release 2.2's top, the project's own checks of both (the
 # spare-cell check and the reset cases among them), the power tables of
-# release 2.1, and the table in runs/
+# release 2.2, and the table in runs/
 # SIGNOFF_ARGS=--record adds each run's figures to runs/signoff.csv.
-# Releases 1.0.1 to 2.0 are built and signed off at the commit that the
+# Releases 1.0.1 to 2.1 are built and signed off at the commits that the
 # README names, and their targets below are not part of this run.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-slvt check-outline check-fanout check-latency check-xprop-spare \
 	check-scan-spare check-flat-timing-spare stage-report-final check-models \
 	check-ports-spare valid-cases-on-spare-netlist mend-cases mend-cases-on-netlist mend-cases-on-valid \
-	mend-cases-on-valid-netlist mend-cases-on-spare-netlist \
+	mend-cases-on-valid-netlist mend-cases-on-spare-netlist resync-cases resync-cases-on-netlist \
+	resync-cases-on-spare-netlist resync-cases-on-mend \
 	check-spares check-spares-fails check-floorplan-spare check-outline-spare check-fanout-spare \
 	check-latency-spare check-reset-structure power-spare
 OLDER_CHECKS := check-xprop check-xprop-saturated check-xprop-valid check-scan check-scan-valid check-flat-timing \

@@ -134,7 +134,7 @@ $(eval $(call patched_top_views,margaret_mfnr_saturated,$(ECO)))
 $(eval $(call patched_top_views,margaret_mfnr_valid_reset,$(VALID_ECO)))
 $(eval $(call patched_top_views,margaret_mfnr_low_power,$(LOW_POWER)))
 
-# release 2.1's top, and its spare-cell table from the spare-cell check
+# release 2.2's top, and its spare-cell table from the spare-cell check
 HANDOFF_SPARE := $(HANDOFF)/$(SPARE_LEVEL)
 $(eval $(call patched_top_views,$(SPARE_LEVEL),$(SPARE)))
 
@@ -197,8 +197,8 @@ $(HANDOFF_TILE)/latency_report.txt $(HANDOFF_SPARE)/latency_report.txt: $(call h
 	@mkdir -p $(@D)
 	@cp $< $@
 
-# Release 2.1 is the one top that the build hands off. The views of
-# releases 1.0.1 to 2.0 are made at the commit that the README names.
+# Release 2.2 is the one top that the build hands off. The views of
+# releases 1.0.1 to 2.1 are made at the commits that the README names.
 HANDOFF_REPORTS := $(HANDOFF_TILE)/stage_report.txt $(HANDOFF_TILE)/fanout_report.txt \
 	$(HANDOFF_SPARE)/fanout_report.txt $(HANDOFF_TILE)/latency_report.txt $(HANDOFF_SPARE)/latency_report.txt
 

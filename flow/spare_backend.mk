@@ -1,7 +1,7 @@
-# Tops with islands of spare cells (flow/top/islands.tcl): release 2.1
+# Tops with islands of spare cells (flow/top/islands.tcl): release 2.2
 # (SPARE), laid out through every stage of the top's flow, whose sign-off,
 # views and checks the build makes, and release 2.0's floorplan
-# (SPARE_BASE), the start of release 2.1's frozen ports, pins and outline
+# (SPARE_BASE), the start of release 2.2's frozen ports, pins and outline
 
 SPARE_BASE := build/margaret_mfnr_spare
 SPARE_INPUTS := flow/top/settings.tcl flow/top/backend.tcl flow/scan.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
@@ -56,11 +56,11 @@ route-spare: $(SPARE)/routed.odb
 finish-spare: $(SPARE)/final.odb
 	@grep -E '^final ' $(SPARE)/final.log
 
-# release 2.0's floorplan, the start of release 2.1's frozen pins
+# release 2.0's floorplan, the start of release 2.2's frozen pins
 floorplan-spare-base: $(SPARE_BASE)/floorplan.odb
 	@grep -E '^spare islands' $(SPARE_BASE)/floorplan.log
 
-# Stream release 2.1's top with the tile's GDS, as for the top
+# Stream release 2.2's top with the tile's GDS, as for the top
 $(SPARE)/final.gds: $(SPARE)/final.odb $(TILE)/final.gds $(TILE)/merge_tile.lef $(REGFILE_LEFS) $(TOP_GDS_MERGE)
 	@echo "gds: $@, log in $(SPARE)/gds.log"
 	@$(KLAYOUT_PYTHON) $(TOP_GDS_MERGE) --def $(SPARE)/final.def --top margaret_mfnr --out $@ \
@@ -70,12 +70,12 @@ $(SPARE)/final.gds: $(SPARE)/final.odb $(TILE)/final.gds $(TILE)/merge_tile.lef 
 
 gds-spare: $(SPARE)/final.gds
 
-# Pictures of release 2.1's top: placed, routed, and the islands marked
+# Pictures of release 2.2's top: placed, routed, and the islands marked
 $(SPARE)/%.png: $(SPARE)/%.odb scripts/picture.tcl
 	PICTURE_DEF=$(SPARE)/$*.def PICTURE_PNG=$@ MACRO_LEFS="$(REGFILE_LEFS) $(TILE)/merge_tile.lef" \
 	  $(PICTURE_ENV) $(OPENROAD) scripts/picture.tcl > $(SPARE)/picture_$*.log 2>&1
 
-# Sign-off of release 2.1's top, which reads the tile's whole run and starts
+# Sign-off of release 2.2's top, which reads the tile's whole run and starts
 # its frozen items from release 2.0's floorplan
 signoff-spare: $(SPARE)/final.gds $(SPARE_BASE)/floorplan.odb
 	@test -f build/signoff/merge_tile/report.json || { echo "signoff-spare: the tile has no whole sign-off run"; exit 1; }
@@ -83,8 +83,8 @@ signoff-spare: $(SPARE)/final.gds $(SPARE_BASE)/floorplan.odb
 
 .PHONY: floorplan-spare place-spare cts-spare route-spare finish-spare floorplan-spare-base gds-spare signoff-spare
 
-# Function checks of release 2.1's configuration
-function-spare: $(MEND_SRC)/applied
+# Function checks of release 2.2's configuration
+function-spare: $(RESYNC_SRC)/applied
 	signoff run signoff/$(SPARE_LEVEL).toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/ci/spare_function
 
 # Early sign-off run on the placed top with its islands (its DEF, which the

@@ -1,9 +1,9 @@
-# Release 2.1's reset cases on release 2.1 and on release 1.2
+# Release 2.1's reset cases on release 2.2 and on release 1.2, under release
+# 2.2's testbench
 
 MEND_CASES := build/reset_mend/cases
 MEND_CASES_RUN := +test=reset_mend +seed=31
 MEND_CASES_TIMEOUT := 600
-MEND_BENCH_FILES := $(addprefix $(MEND_SRC)/tb/,margaret_mfnr_bench_pkg.sv stream_source.sv margaret_mfnr_tb.sv)
 
 # The four sequences that end with a count of errors: the reference, one
 # alternate and every alternate stopped at a burst's last quad, and a second
@@ -11,9 +11,9 @@ MEND_BENCH_FILES := $(addprefix $(MEND_SRC)/tb/,margaret_mfnr_bench_pkg.sv strea
 MEND_CASES_SEQUENCES := 4
 
 # A netlist with the tile's RTL and the register files' models beside the
-# cell models, under release 2.1's testbench
-mend_netlist_files = $(VALID_CELL_MODELS) $(1) $(RTL_MACRO_MODELS) $(MEND_SRC)/rtl/lib/clock_gate.sv \
-	$(addprefix $(MEND_SRC)/,$(RTL_TILE_FILES)) $(MEND_BENCH_FILES)
+# cell models, under release 2.2's testbench
+mend_netlist_files = $(VALID_CELL_MODELS) $(1) $(RTL_MACRO_MODELS) $(RESYNC_SRC)/rtl/lib/clock_gate.sv \
+	$(addprefix $(RESYNC_SRC)/,$(RTL_TILE_FILES)) $(RESYNC_BENCH_FILES)
 
 # Run the reset_mend run of a file list in a folder of its own: NAME, FILES
 define mend_cases_run
@@ -55,29 +55,28 @@ endef
 
 .PHONY: mend-cases mend-cases-on-netlist mend-cases-on-spare-netlist mend-cases-on-valid mend-cases-on-valid-netlist
 
-# release 2.1's RTL, synthesized and routed netlists, which must pass
-mend-cases: $(MEND_SRC)/applied
-	$(call mend_cases_run,mend_rtl,tests/icg_model.v $(MEND_SIM_FILES) $(MEND_BENCH_FILES))
+# release 2.2's RTL, synthesized and routed netlists, which must pass
+mend-cases: $(RESYNC_SRC)/applied
+	$(call mend_cases_run,mend_rtl,tests/icg_model.v $(RESYNC_SIM_FILES) $(RESYNC_BENCH_FILES))
 	$(call mend_cases_passed,mend_rtl)
 
-mend-cases-on-netlist: $(MEND_SRC)/applied $(VALID_CELL_MODELS)
+mend-cases-on-netlist: $(RESYNC_SRC)/applied $(VALID_CELL_MODELS)
 	@test -f $(SPARE)/synth.v || { echo "FAIL  mend cases: no $(SPARE)/synth.v to simulate"; exit 1; }
 	$(call mend_cases_run,mend_netlist,$(call mend_netlist_files,$(SPARE)/synth.v))
 	$(call mend_cases_passed,mend_netlist)
 
-mend-cases-on-spare-netlist: $(MEND_SRC)/applied $(VALID_CELL_MODELS)
-	@test -f $(SPARE)/final.def || { echo "FAIL  mend cases: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
+mend-cases-on-spare-netlist: $(RESYNC_SRC)/applied $(VALID_CELL_MODELS)
+	@test -f $(SPARE)/final.def || { echo "FAIL  mend cases: release 2.2's top is not routed, no $(SPARE)/final.def"; exit 1; }
 	$(call def_netlist,$(SPARE)/final.def,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v,$(CHECKS_TOP_LEFS))
 	$(call mend_cases_run,spare_netlist,$(call mend_netlist_files,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v))
 	$(call mend_cases_passed,spare_netlist)
 
-# release 1.2's RTL and synthesized netlist under release 2.1's testbench,
-# which must fail
-mend-cases-on-valid: $(MEND_SRC)/applied
-	$(call mend_cases_run,valid_rtl,tests/icg_model.v $(VALID_SIM_FILES) $(MEND_BENCH_FILES))
+# release 1.2's RTL and synthesized netlist, which must fail
+mend-cases-on-valid: $(RESYNC_SRC)/applied
+	$(call mend_cases_run,valid_rtl,tests/icg_model.v $(VALID_SIM_FILES) $(RESYNC_BENCH_FILES))
 	$(call mend_cases_failed,valid_rtl)
 
-mend-cases-on-valid-netlist: $(MEND_SRC)/applied $(VALID_CELL_MODELS)
+mend-cases-on-valid-netlist: $(RESYNC_SRC)/applied $(VALID_CELL_MODELS)
 	@test -f $(VALID_ECO)/synth.v || { echo "FAIL  mend cases: no $(VALID_ECO)/synth.v to simulate"; exit 1; }
 	$(call mend_cases_run,valid_netlist,$(call mend_netlist_files,$(VALID_ECO)/synth.v))
 	$(call mend_cases_failed,valid_netlist)

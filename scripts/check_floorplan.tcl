@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
-set settings_file [file join $repo_dir flow [dict get {merge_tile tile margaret_mfnr top margaret_mfnr_spare top margaret_mfnr_reset_mend top} $level] settings.tcl]
+set settings_file [file join $repo_dir flow [dict get {merge_tile tile margaret_mfnr top margaret_mfnr_spare top margaret_mfnr_reset_mend top margaret_mfnr_coarse_resync top} $level] settings.tcl]
 set failures 0
 
 proc report {name passed detail} {
@@ -442,7 +442,7 @@ if {$level eq "merge_tile"} {
 }
 
 # Top, and release 2.0's top with its islands
-if {$level in {margaret_mfnr margaret_mfnr_spare margaret_mfnr_reset_mend}} {
+if {$level in {margaret_mfnr margaret_mfnr_spare margaret_mfnr_reset_mend margaret_mfnr_coarse_resync}} {
   set aspect [expr {$die_width / $die_height}]
   report "aspect ratio" [expr {$aspect_ratio == 2.0 && abs($aspect / 2.0 - 1.0) <= 0.02}] \
     [format "die %.2f x %.2f um, width over height %.3f, target 2" $die_width $die_height $aspect]

@@ -260,7 +260,7 @@ endef
 $(eval $(call patched_checks,saturated,margaret_mfnr_saturated,$(ECO),$(ECO_SRC),$(ECO_SIM_FILES),the patched top))
 $(eval $(call patched_checks,valid,margaret_mfnr_valid_reset,$(VALID_ECO),$(VALID_SRC),$(VALID_SIM_FILES),release 1.2's top))
 $(eval $(call patched_checks,low-power,margaret_mfnr_low_power,$(LOW_POWER),$(VALID_SRC),$(VALID_SIM_FILES),release 1.3's top))
-$(eval $(call patched_checks,spare,$(SPARE_LEVEL),$(SPARE),$(MEND_SRC),$(MEND_SIM_FILES),release 2.1's top))
+$(eval $(call patched_checks,spare,$(SPARE_LEVEL),$(SPARE),$(RESYNC_SRC),$(RESYNC_SIM_FILES),release 2.2's top))
 
 # Count the cells that overlap the repeater channels of a routed top, which
 # are meant for the planned repeaters and column buffers alone
@@ -312,7 +312,7 @@ valid-cases-on-low-power-netlist: $(VALID_SRC)/applied $(VALID_CELL_MODELS)
 	$(call valid_cases_run,low_power_netlist,$(call valid_netlist_files,$(CHECKS_DIR)/netlists/margaret_mfnr_low_power_final.v,$(VALID_SRC)))
 	$(call valid_cases_passed,low_power_netlist,$(VALID_CASES)/low_power_netlist/sim.log,$$(cat $(VALID_CASES)/low_power_netlist/exit_status))
 
-# Release 2.1's own checks: the spare cells, the floorplan and scan structure,
+# Release 2.2's own checks: the spare cells, the floorplan and scan structure,
 # the channels, the broadcast fanout, the tile masters, and release 1.2's
 # and mended reset cases on its routed netlist
 SPARE_CHECK_ENV = SPARE_LIST=$(SPARE)/spare_cells.txt SPARE_CHAINS=$(SPARE)/scan_chains.txt MACRO_LEFS="$(CHECKS_TOP_LEFS)"
@@ -321,8 +321,8 @@ SPARE_CHECK_ENV = SPARE_LIST=$(SPARE)/spare_cells.txt SPARE_CHAINS=$(SPARE)/scan
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)/spares
-	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
-	@echo "spare cells: release 2.1's top, log in $(CHECKS_DIR)/spares/final.log"
+	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.2's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	@echo "spare cells: release 2.2's top, log in $(CHECKS_DIR)/spares/final.log"
 	@SPARE_DEF=$(SPARE)/final.def SPARE_TABLE=$(CHECKS_DIR)/spares/spare_cells.txt $(SPARE_CHECK_ENV) \
 	  $(OPENROAD) scripts/spare_check.tcl > $(CHECKS_DIR)/spares/final.log 2>&1; status=$$?; \
 	grep -E '^(spare|column|[a-z -]+ +(PASS|FAIL))' $(CHECKS_DIR)/spares/final.log; \
@@ -335,7 +335,7 @@ check-spares:
 # pitch; a spare inverter's output on a net
 check-spares-fails:
 	@mkdir -p $(CHECKS_DIR)/spares
-	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	@test -f $(SPARE)/final.def || { echo "FAIL  spare cells: release 2.2's top is not routed, no $(SPARE)/final.def"; exit 1; }
 	@$(PYTHON) scripts/spare_bad_inputs.py --def $(SPARE)/final.def --spares $(SPARE)/spare_cells.txt \
 	  --out $(CHECKS_DIR)/spares/bad
 	@status=0; \
@@ -364,13 +364,13 @@ check-spares-fails:
 	fi; \
 	exit $$status
 
-# Floorplan, pins, memories, taps and scan structure of release 2.1's latest
+# Floorplan, pins, memories, taps and scan structure of release 2.2's latest
 # layout (placed in CI, routed in make signoff), with the unused spare
 # flip-flops off the chains
 check-floorplan-spare:
 	@mkdir -p $(CHECKS_DIR)/outline
-	@test -n "$(call latest_def,$(SPARE))" || { echo "FAIL  floorplan: release 2.1's top has no layout"; exit 1; }
-	@echo "floorplan: release 2.1's top in $(call latest_def,$(SPARE)), log in $(CHECKS_DIR)/outline/spare_floorplan.log"
+	@test -n "$(call latest_def,$(SPARE))" || { echo "FAIL  floorplan: release 2.2's top has no layout"; exit 1; }
+	@echo "floorplan: release 2.2's top in $(call latest_def,$(SPARE)), log in $(CHECKS_DIR)/outline/spare_floorplan.log"
 	@CHECK_LEVEL=$(SPARE_LEVEL) CHECK_DEF=$(call latest_def,$(SPARE)) CHECK_SPARES=$(SPARE)/spare_cells.txt \
 	  MACRO_LEFS="$(CHECKS_TOP_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/outline/spare_floorplan.log 2>&1; \
 	status=$$?; grep -E 'FAIL|failed' $(CHECKS_DIR)/outline/spare_floorplan.log; \
@@ -387,17 +387,17 @@ check-outline-spare:
 check-fanout-spare:
 	@PYTHONPATH=scripts $(PYTHON) scripts/fanout.py margaret_mfnr $(SPARE)/final.def $(addprefix --lef ,$(CHECKS_TOP_LEFS))
 
-# One master for all eight tiles in release 2.1's routed top
+# One master for all eight tiles in release 2.2's routed top
 check-latency-spare:
 	@PYTHONPATH=scripts $(PYTHON) scripts/tile_masters.py $(SPARE)/synth.v $(SPARE)/final.def
 
-valid-cases-on-spare-netlist: $(MEND_SRC)/applied $(VALID_CELL_MODELS)
-	@test -f $(SPARE)/final.def || { echo "FAIL  valid cases: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
+valid-cases-on-spare-netlist: $(RESYNC_SRC)/applied $(VALID_CELL_MODELS)
+	@test -f $(SPARE)/final.def || { echo "FAIL  valid cases: release 2.2's top is not routed, no $(SPARE)/final.def"; exit 1; }
 	$(call def_netlist,$(SPARE)/final.def,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v,$(CHECKS_TOP_LEFS))
 	$(call valid_cases_run,spare_netlist,$(call mend_netlist_files,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v))
 	$(call valid_cases_passed,spare_netlist,$(VALID_CASES)/spare_netlist/sim.log,$$(cat $(VALID_CASES)/spare_netlist/exit_status))
 
-# Reset structure at the ports of release 2.1's routed netlist: the input
+# Reset structure at the ports of release 2.2's routed netlist: the input
 # buffers emptied only where the two resets meet, apb_pready from one
 # register of the synchronized APB reset, which also resets the register
 # block, and the request's synchronizer free of the pixel reset. Release
@@ -405,12 +405,12 @@ valid-cases-on-spare-netlist: $(MEND_SRC)/applied $(VALID_CELL_MODELS)
 .PHONY: check-reset-structure
 check-reset-structure: $(TILE)/merge_tile_SS.lib
 	@mkdir -p $(CHECKS_DIR)/reset_structure
-	@test -f $(SPARE)/final.def || { echo "FAIL  reset structure: release 2.1's top is not routed, no $(SPARE)/final.def"; exit 1; }
+	@test -f $(SPARE)/final.def || { echo "FAIL  reset structure: release 2.2's top is not routed, no $(SPARE)/final.def"; exit 1; }
 	@test -f $(VALID_ECO)/synth.v || { echo "FAIL  reset structure: no $(VALID_ECO)/synth.v"; exit 1; }
 	$(call def_netlist,$(SPARE)/final.def,$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v,$(CHECKS_TOP_LEFS))
 	@status=0; \
 	log=$(CHECKS_DIR)/reset_structure/mend.log; \
-	echo "reset structure: release 2.1's routed netlist, log in $$log"; \
+	echo "reset structure: release 2.2's routed netlist, log in $$log"; \
 	STRUCTURE_NETLIST=$(CHECKS_DIR)/netlists/$(SPARE_LEVEL)_final.v STRUCTURE_TILE_LIB=$(TILE)/merge_tile_SS.lib \
 	  $(STA) scripts/reset_structure.tcl > $$log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|reset structure)' $$log; \

@@ -48,11 +48,11 @@ power-compare:
 	  > $(POWER_DIR)/compare.rst
 	@head -1 $(POWER_DIR)/compare.rst
 
-# Release 2.1 against release 1.2 on the workload
+# Release 2.2 against release 1.2 on the workload
 .PHONY: power-compare-spare
 power-compare-spare:
 	@$(PYTHON) scripts/power_tables.py compare $(POWER_DIR)/margaret_mfnr_valid_reset_workload.tsv \
-	  $(POWER_DIR)/$(SPARE_LEVEL)_workload.tsv --title "release 1.2 -> 2.1, workload" \
+	  $(POWER_DIR)/$(SPARE_LEVEL)_workload.tsv --title "release 1.2 -> 2.2, workload" \
 	  > $(POWER_DIR)/compare_spare.rst
 	@head -1 $(POWER_DIR)/compare_spare.rst
 

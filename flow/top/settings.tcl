@@ -1,11 +1,11 @@
 # Top layout settings
 
 set design margaret_mfnr
-# The level names the build folder. Releases 2.0 and 2.1 run the same
-# stages as margaret_mfnr_spare and margaret_mfnr_reset_mend, with islands
-# of spare cells (islands.tcl).
+# The level names the build folder. Releases 2.0, 2.1 and 2.2 run the same
+# stages as margaret_mfnr_spare, margaret_mfnr_reset_mend and
+# margaret_mfnr_coarse_resync, with islands of spare cells (islands.tcl).
 set level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "margaret_mfnr"}]
-set spare_islands [expr {$level in {margaret_mfnr_spare margaret_mfnr_reset_mend}}]
+set spare_islands [expr {$level in {margaret_mfnr_spare margaret_mfnr_reset_mend margaret_mfnr_coarse_resync}}]
 set tile_level merge_tile
 
 # Outline
