@@ -203,18 +203,18 @@ $(VALID_ECO)/synth.v: $(VALID_ECO)/synth.stamp
 	@$(VALID_SYNTH) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E '^synth:|FLOW-040|PROOF-001' $(@D)/synth.log
 
-# synthesis of release 2.1's patched top, as for the top
-MEND_SYNTH = $(SYNTH) tools/synth.tcl top margaret_mfnr out $(SPARE) threads $(THREADS) \
+# synthesis of release 2.2's patched top, as for the top
+RESYNC_SYNTH = $(SYNTH) tools/synth.tcl top margaret_mfnr out $(SPARE) threads $(THREADS) \
 	sdc constraints/margaret_mfnr.func.sdc blackboxes merge_tile macro_libs '$(REGFILE_LIBS) $(TILE_LIB)' \
-	rtl '$(MEND_RTL_FILES)'
+	rtl '$(RESYNC_RTL_FILES)'
 
-$(SPARE)/synth.stamp: content-check $(MEND_SRC)/applied
-	$(call content_stamp,$(MEND_SYNTH),$(MEND_RTL_FILES) $(TILE_LIB) constraints/margaret_mfnr.func.sdc tools/synth.tcl)
+$(SPARE)/synth.stamp: content-check $(RESYNC_SRC)/applied
+	$(call content_stamp,$(RESYNC_SYNTH),$(RESYNC_RTL_FILES) $(TILE_LIB) constraints/margaret_mfnr.func.sdc tools/synth.tcl)
 
 $(SPARE)/synth.v: $(SPARE)/synth.stamp
 	@rm -rf $@ $(@D)/stages
-	@echo "synthesis: margaret_mfnr with release 2.1's patch, log in $(@D)/synth.log"
-	@$(MEND_SYNTH) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@echo "synthesis: margaret_mfnr with release 2.2's patches, log in $(@D)/synth.log"
+	@$(RESYNC_SYNTH) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E '^synth:|FLOW-040|PROOF-001' $(@D)/synth.log
 
 # A mutant of the tile inside a harness of tests/mutant_harness.sv, for a
