@@ -486,6 +486,34 @@ proc repeat_long_net {net depth} {
   return $count
 }
 
+# Move each gate that holds a tile's scan input low outside shift beside the
+# tile pin, in the spine. The placer put it for the scan input port that it
+# read before the chains were stitched, so it can stand far from both its new
+# driver and the pin, with one long net on each side.
+set head_gates 0
+foreach name [lsort -dictionary $tiles] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set gate [$driver getInst]
+    lassign [off_tiles {*}[iterm_um $iterm]] x y
+    set y [expr {$y < $spine_middle ? $y + $row_halo_y : $y - $row_halo_y}]
+    set group [$gate getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $gate
+    }
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    join_region $gate $x $y
+    incr head_gates
+  }
+}
+puts "scan head gates: $head_gates moved beside their tile pins"
+
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [$net getITermCount] - 1 > $long_net_fanout} {
