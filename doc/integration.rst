@@ -324,6 +324,8 @@ At power-up:
    once the pixel side leaves reset.
 4. Every ``tready`` stays low until the pixel side holds the committed set.
    Each active stream is then taken from its next first quad of a burst.
+   Because the input buffers are emptied, every active source must start
+   its stream at the same burst's first quad.
 
 Later, either can be asserted alone, or both together:
 
@@ -336,11 +338,16 @@ Later, either can be asserted alone, or both together:
      - Every ``tready`` and ``merged_tvalid`` fall at the first ``clk_pix``
        edge after assertion. A merged quad that was waiting at the port is
        dropped. After release the block asks for the committed set and
-       takes each stream again from its next ``tuser[0]``, dropping the
-       beats before it. Beats that a port took before the reset stay in
-       its buffer and count as taken, so sources that continue through the
-       reset resume at one burst. Accumulators and replay buffers are not
-       cleared.
+       takes the reference and each active alternate again from its next
+       ``tuser[0]``, dropping the beats before it. Beats that a port took
+       before the reset stay in its buffer and count as taken, so sources
+       that continue through the reset resume at one burst. The coarse port
+       drops every beat until a burst marker (``coarse_tuser[1]``) that it
+       takes after the reference has resumed, so the coarse stream resumes
+       with the reference. Coarse data of the burst that the reset broke is
+       dropped if the DMA offers it after the reset, so the DMA can finish
+       that burst, and the reference source can wait until it has.
+       Accumulators and replay buffers are not cleared.
    * - ``apb_rst_n`` alone
      - ``apb_pready`` falls at the first ``apb_clk`` edge after assertion,
        and an access that completes at that edge is taken normally. The
@@ -350,7 +357,16 @@ Later, either can be asserted alone, or both together:
    * - both together
      - As at power-up, and the input buffers are emptied as well, so each
        stream is taken again from the next first quad of a burst at its
-       port.
+       port. Because the input buffers are emptied, every active source
+       must start its stream at the same burst's first quad after any reset
+       in which ``rst_pix_n`` and ``apb_rst_n`` overlap. A pixel reset
+       asserted before the second ``apb_clk`` edge after ``apb_rst_n``
+       rises always counts as such a reset, and one asserted after
+       ``apb_pready`` has risen again is a pixel reset alone. Do not assert
+       ``rst_pix_n`` from that edge until ``apb_pready`` has risen, and
+       where ``apb_rst_n`` is asserted while ``rst_pix_n`` is low, keep
+       ``rst_pix_n`` low for at least three ``clk_pix`` cycles after it
+       (*MARGARET-MFNR interface*, section After a reset).
 
 After ``apb_rst_n`` you must write and commit a new set before the next
 ``rst_pix_n``. Otherwise every ``tready`` stays low after that pixel reset

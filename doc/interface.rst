@@ -466,35 +466,54 @@ After a reset
 
 After ``rst_pix_n``, every ``tready`` is low until the pixel side holds a
 committed set. Once a committed set exists, every active ``tready`` rises
-within 40 ``clk_pix`` cycles after ``rst_pix_n`` rises. Each input port
-keeps the beats that it took before the reset in its two-entry buffer. Each
-active input stream (the reference, the active alternates, and the coarse
-stream) then drops beats, each stream on its own, first those in its buffer
-and then those at its port, until a beat with ``tuser[0]`` set (for the
-coarse stream ``coarse_tuser[1]``). That beat and those after it are taken
-normally. So every stream resumes at the first burst whose first quad it
-had not yet passed on when the reset came, whether its port took that quad
-before or after the reset. Sources that continue through the reset
-therefore resume at the same burst, also where one stream had taken the
-next burst's first quad while another was still short of it, and whichever
-``clk_pix`` edge each port saw the reset at. The first merged quad after
-the reset belongs to that burst, and no quad of the burst that the reset
-broke leaves after the first reset edge. The burst runs with the set that
-the pixel side fetches after the reset, which is the last one committed.
+within 40 ``clk_pix`` cycles after ``rst_pix_n`` rises, except that of a
+port whose buffer kept two beats of the burst at which it resumes, which
+rises once the other active streams have delivered that burst's first
+quad. Each input port keeps the beats that it took before the reset in its
+two-entry buffer. The reference and each active alternate then drop beats,
+each stream on its own, first those in its buffer and then those at its
+port, until a beat with ``tuser[0]`` set. That beat and those after it are
+taken normally. So every stream resumes at the first burst whose first
+quad it had not yet passed on when the reset came, whether its port took
+that quad before or after the reset. Sources that continue through the
+reset therefore resume at the same burst, also where one stream had taken
+the next burst's first quad while another was still short of it, and
+whichever ``clk_pix`` edge each port saw the reset at. The first merged
+quad after the reset belongs to that burst, and no quad of the burst that
+the reset broke leaves after the first reset edge. The burst runs with the
+set that the pixel side fetches after the reset, which is the last one
+committed.
 
-A coarse burst marker counts only for the burst at which the reference
-resumed or a later one, so the coarse stream resumes with the reference.
-This rests on the order of the coarse data (*Coarse stream*), and the DMA
-must also send no coarse data of a burst after the next burst's first
-reference quad. Both hold in use, because a burst's coarse data is the
-block's output of its coarser level and is read while its own tiles are
-admitted.
+The coarse port drops every beat after the reset, first those in its
+buffer and then those at its port, until a burst marker
+(``coarse_tuser[1]``) that it takes after the reference has resumed, that
+is, after the first quad of the burst at which the reference resumes has
+reached the head of the reference's buffer. Beats taken before that are
+dropped whatever they carry. The port keeps taking beats while it drops
+them and never waits for the reference, which may itself wait for the DMA
+to finish an earlier burst's coarse data. The coarse stream thus resumes
+with the reference. This rests on the order of the coarse data (*Coarse
+stream*), and the DMA must also send no coarse data of a burst after the
+next burst's first reference quad. Both hold in use, because a burst's
+coarse data is the block's own output of its coarser level. Coarse data of
+the burst that the reset broke is dropped if it is offered after the
+reset, so the DMA can finish that burst, and the reference source can
+wait until it has.
 
 Where ``rst_pix_n`` and ``apb_rst_n`` are asserted together, as at
 power-up, the input buffers are emptied as well, and each stream is taken
 again from the next first quad of a burst at its port. The buffers empty
 in every ``clk_pix`` cycle in which both synchronized resets are low, which
-holds for any overlap of at least three ``clk_pix`` cycles.
+holds for any overlap of at least three ``clk_pix`` cycles. Because the
+input buffers are emptied, every active source must start its stream at
+the same burst's first quad after power-up and after any reset in which
+``rst_pix_n`` and ``apb_rst_n`` overlap. A pixel reset asserted before the
+second ``apb_clk`` edge after ``apb_rst_n`` rises always counts as such a
+reset, and one asserted after ``apb_pready`` has risen again is a pixel
+reset alone, which keeps the buffers. Do not assert ``rst_pix_n`` from that
+edge until ``apb_pready`` has risen, and where ``apb_rst_n`` is asserted
+while ``rst_pix_n`` is low, keep ``rst_pix_n`` low for at least three
+``clk_pix`` cycles after it.
 
 After ``apb_rst_n``, registers read their reset values, ``VALID`` is clear,
 and the pixel side keeps merging with the set it holds. If ``rst_pix_n``
@@ -533,3 +552,10 @@ Releases
        their buffers hold, ``BUSY`` clears after a pixel reset that meets a
        settings transfer, and ``apb_pready`` changes only at ``apb_clk``
        edges and falls one edge after ``apb_rst_n``
+   * - 2.2
+     - the coarse stream resumes with the reference after a pixel reset. In
+       release 2.1 the coarse port can stop the block after a pixel reset
+       in two cases: a reset as a burst's first merged quad leaves, with
+       the DMA offering that burst's coarse data after the reset, and a
+       first burst with coarse data after the reset that is the fourth,
+       eighth, ... burst after the one at which the reference resumed

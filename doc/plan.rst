@@ -283,6 +283,20 @@ column by column. An entry is written only after its previous occupant's
 last reader, the tile ``min(6, xc >> 1)`` of the previous tile row, has
 collapsed. ``coarse_tready`` is low while the next entry is still in use.
 
+After a pixel reset the coarse port drops every beat, first those in its
+buffer and then those at its port, until a burst marker
+(``coarse_tuser[1]``) that it takes after the reference has resumed, that
+is, after the first quad of the burst at which the reference resumes has
+reached the head of the reference's buffer. Each buffer entry records
+whether its beat was taken after that point, and the reset clears the
+record of the beats kept through it. Beats taken before that point are
+dropped whatever they carry. They belong to earlier bursts, because a
+burst's first coarse beat is offered only after the burst's first merged
+quad has left, and the DMA sends no coarse data of a burst after the next
+burst's first reference quad. The port keeps taking beats while it drops
+them and does not wait for the reference, which may itself wait for the
+DMA to finish an earlier burst's coarse data.
+
 Settings
 --------
 
@@ -348,10 +362,12 @@ tell where the two resets meet.
        the feeders' control and the output FIFO. The accumulators, the replay
        buffers and the beats in the input buffers are not cleared. The
        pixel side then asks the APB side for the committed set, keeps every
-       ``tready`` low until it holds it, and afterwards drops beats on each
-       active stream, those in its input buffer first, until that stream's
-       next first quad of a burst. Where it meets ``apb_rst_n``, as at
-       power-up, the input buffers are emptied too.
+       ``tready`` low until it holds it, and afterwards drops beats on the
+       reference and each active alternate, those in its input buffer
+       first, until that stream's next first quad of a burst. The coarse
+       port drops beats until a burst marker taken after the reference has
+       resumed (see *Coarse line buffer*). Where it meets ``apb_rst_n``, as
+       at power-up, the input buffers are emptied too.
      - 4 ``clk_pix`` cycles
    * - ``apb_rst_n``
      - Clears the staging registers to their reset values, the
