@@ -4,6 +4,7 @@
 # (SPARE_BASE), the start of release 2.2's frozen ports, pins and outline
 
 SPARE_BASE := build/margaret_mfnr_spare
+TOP_SHIFT_SDC := constraints/margaret_mfnr.shift.sdc
 SPARE_INPUTS := flow/top/settings.tcl flow/top/backend.tcl flow/scan.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 SPARE_LP_INPUTS := flow/top/low_power.tcl $(SPARE_INPUTS)
 
@@ -12,10 +13,15 @@ $(SPARE_BASE)/synth.v: $(VALID_ECO)/synth.v
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
+# Setup slack in ps that downsizing keeps on a top with islands, whose worst
+# path after routing stands near 30 ps, under release 1.3's 40
+SPARE_RESIZE_MARGIN := 20
+
 # Layout stages of a top with islands: FOLDER, LEVEL
 # Release 1.3's power recovery runs before fill: downsizing, removal of
 # repair buffers that no limit needs, smaller clock leaf buffers. The last
-# saves the stage that the finish fills.
+# saves the stage whose hold in scan shift is then mended, and the finish
+# fills that.
 define spare_layout
 $(call layout_step,$(1)/floorplan.odb,flow/top/floorplan.tcl,$(1)/synth.v $(TILE_VIEWS) $(REGFILE_LEFS) flow/top/settings.tcl flow/top/islands.tcl,TOP_LEVEL=$(2) SDC=$(TOP_SDC))
 $(call layout_step,$(1)/scan.odb,flow/top/scan_swap.tcl,$(1)/floorplan.odb flow/top/settings.tcl flow/scan.tcl,TOP_LEVEL=$(2) SDC=$(TOP_SDC))
@@ -24,14 +30,15 @@ $(call layout_step,$(1)/placed.odb,flow/top/place.tcl,$(1)/pdn.odb $(SPARE_INPUT
 $(call layout_step,$(1)/cts.odb,flow/top/cts.tcl,$(1)/placed.odb $(SPARE_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC))
 $(call layout_step,$(1)/routed.odb,flow/top/route.tcl,$(1)/cts.odb $(SPARE_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC))
 $(call layout_step,$(1)/eco.odb,flow/top/eco.tcl,$(1)/routed.odb $(SPARE_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC))
-$(call layout_step,$(1)/resize.odb,flow/top/low_power_resize.tcl,$(1)/eco.odb $(1)/synth.v $(SPARE_LP_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC) LP_LEVEL=$(2) LP_STAGE=resize LP_START="$(2) eco")
+$(call layout_step,$(1)/resize.odb,flow/top/low_power_resize.tcl,$(1)/eco.odb $(1)/synth.v $(SPARE_LP_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC) LP_LEVEL=$(2) LP_STAGE=resize LP_START="$(2) eco" RESIZE_SETUP_MARGIN=$(SPARE_RESIZE_MARGIN))
 $(call layout_step,$(1)/unbuffer.odb,flow/top/low_power_unbuffer.tcl,$(1)/resize.odb $(1)/synth.v $(SPARE_LP_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC) LP_LEVEL=$(2) LP_STAGE=unbuffer)
 $(call layout_step,$(1)/leaves.odb,flow/top/low_power_leaves.tcl,$(1)/unbuffer.odb $(1)/synth.v $(SPARE_LP_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC) LP_LEVEL=$(2) LP_STAGE=leaves)
 
 $(1)/patch.odb: $(1)/leaves.odb
 	@test -f $$@ || { echo "spare: $$@ was not written by the leaves stage"; exit 1; }
 
-$(call layout_step,$(1)/final.odb,flow/top/finish.tcl,$(1)/patch.odb $(SPARE_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC) FINISH_FROM=patch)
+$(call layout_step,$(1)/shift_hold.odb,flow/top/shift_hold.tcl,$(1)/patch.odb $(SPARE_INPUTS) $(TOP_SHIFT_SDC),TOP_LEVEL=$(2) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC))
+$(call layout_step,$(1)/final.odb,flow/top/finish.tcl,$(1)/shift_hold.odb $(SPARE_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC) FINISH_FROM=shift_hold)
 
 # the list of spare cells, which the floorplan writes
 $(1)/spare_cells.txt: $(1)/floorplan.odb

@@ -13,8 +13,10 @@ source [file join [file dirname [info script]] low_power.tcl]
 
 # Setup slack that every path keeps at SS after downsizing, in ps, on this
 # stage's extraction, which read release 1.2's worst path 9 ps earlier than the
-# sign-off's (48.3 against 57.7 ps)
-set resize_setup_margin 40
+# sign-off's (48.3 against 57.7 ps). A top whose worst path starts under the
+# margin names a smaller one in RESIZE_SETUP_MARGIN, because the repair is taken
+# back whole wherever it ends with a worse slack than it began.
+set resize_setup_margin [expr {[info exists ::env(RESIZE_SETUP_MARGIN)] ? $::env(RESIZE_SETUP_MARGIN) : 40}]
 
 # Release 1.3 starts from release 1.2's patched top; release 2.0 names its own
 # routed top after the output hold stage in LP_START

@@ -608,9 +608,21 @@ global_placement -incremental -density $place_density
 # Legalize
 detailed_placement
 
-# Repair setup at the slow corner
+# Repair setup at the slow corner, with the floorplan's repeaters at their sizes
+# With ideal clocks and placement parasitics, repair upsized 1,900 long-net
+# drivers on release 2.2, 482 of them to BUFx24, and later stages kept them, at
+# about 0.5 mW. The tree and routing stages size them on real arrivals.
+set planned [lmap inst [$block getInsts] {
+  expr {[regexp {^(long_drive|long_repeat|channel_repeat|column_buffer)} [$inst getName]] ? $inst : [continue]}
+}]
+foreach inst $planned {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_timing -setup
+foreach inst $planned {
+  $inst setDoNotTouch 0
+}
 
 # Legalize again
 detailed_placement
