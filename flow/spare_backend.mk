@@ -20,8 +20,8 @@ SPARE_RESIZE_MARGIN := 20
 # Layout stages of a top with islands: FOLDER, LEVEL
 # Release 1.3's power recovery runs before fill: downsizing, removal of
 # repair buffers that no limit needs, smaller clock leaf buffers. The last
-# saves the stage whose hold in scan shift is then mended, and the finish
-# fills that.
+# saves the stage whose latest clock ends are then brought within the tree's
+# budget and whose hold in scan shift is mended, and the finish fills that.
 define spare_layout
 $(call layout_step,$(1)/floorplan.odb,flow/top/floorplan.tcl,$(1)/synth.v $(TILE_VIEWS) $(REGFILE_LEFS) flow/top/settings.tcl flow/top/islands.tcl,TOP_LEVEL=$(2) SDC=$(TOP_SDC))
 $(call layout_step,$(1)/scan.odb,flow/top/scan_swap.tcl,$(1)/floorplan.odb flow/top/settings.tcl flow/scan.tcl,TOP_LEVEL=$(2) SDC=$(TOP_SDC))
@@ -37,7 +37,8 @@ $(call layout_step,$(1)/leaves.odb,flow/top/low_power_leaves.tcl,$(1)/unbuffer.o
 $(1)/patch.odb: $(1)/leaves.odb
 	@test -f $$@ || { echo "spare: $$@ was not written by the leaves stage"; exit 1; }
 
-$(call layout_step,$(1)/shift_hold.odb,flow/top/shift_hold.tcl,$(1)/patch.odb $(SPARE_INPUTS) $(TOP_SHIFT_SDC),TOP_LEVEL=$(2) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC))
+$(call layout_step,$(1)/clock_ends.odb,flow/top/clock_ends.tcl,$(1)/patch.odb $(1)/synth.v $(SPARE_LP_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC) LP_LEVEL=$(2) LP_STAGE=clock_ends)
+$(call layout_step,$(1)/shift_hold.odb,flow/top/shift_hold.tcl,$(1)/clock_ends.odb $(SPARE_INPUTS) $(TOP_SHIFT_SDC),TOP_LEVEL=$(2) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) SHIFT_FROM=clock_ends)
 $(call layout_step,$(1)/final.odb,flow/top/finish.tcl,$(1)/shift_hold.odb $(SPARE_INPUTS),TOP_LEVEL=$(2) SDC=$(TOP_SDC) FINISH_FROM=shift_hold)
 
 # the list of spare cells, which the floorplan writes

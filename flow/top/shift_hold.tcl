@@ -12,7 +12,7 @@ set shift_hold_margin 10
 set shift_hold_rounds 6
 
 set ::clock_tree_built 1
-open_corners patch $::env(SHIFT_SDC)
+open_corners [expr {[info exists ::env(SHIFT_FROM)] ? $::env(SHIFT_FROM) : "patch"}] $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [file join $build_root $level shift_hold_timing.rpt]
