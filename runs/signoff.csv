@@ -13,6 +13,21 @@ margaret_mfnr,setup_slack_ns,0.057814
 margaret_mfnr,synth_cells,46247
 margaret_mfnr,timed_endpoints,72346
 margaret_mfnr,wire_length_um,930434
+margaret_mfnr_coarse_resync,bench_quads_per_kcycle,1000
+margaret_mfnr_coarse_resync,cell_area_um2,11922.8
+margaret_mfnr_coarse_resync,core_area_um2,94435
+margaret_mfnr_coarse_resync,die_area_um2,95942.9
+margaret_mfnr_coarse_resync,excepted_endpoints,5045
+margaret_mfnr_coarse_resync,exceptions,18
+margaret_mfnr_coarse_resync,hold_slack_ns,0.008614
+margaret_mfnr_coarse_resync,max_delays_ns,14.952
+margaret_mfnr_coarse_resync,own_power_mw,44.9198
+margaret_mfnr_coarse_resync,period_ns,0.952
+margaret_mfnr_coarse_resync,power_mw,227.143
+margaret_mfnr_coarse_resync,setup_slack_ns,0.013102
+margaret_mfnr_coarse_resync,synth_cells,46887
+margaret_mfnr_coarse_resync,timed_endpoints,72458
+margaret_mfnr_coarse_resync,wire_length_um,936930
 margaret_mfnr_low_power,bench_quads_per_kcycle,1000
 margaret_mfnr_low_power,cell_area_um2,11329.7
 margaret_mfnr_low_power,core_area_um2,94435
