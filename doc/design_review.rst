@@ -454,3 +454,34 @@ sign-off configuration.
      - moderate
      - Releases 1.0.1 to 2.0 are no longer offered for integration.
      - *MARGARET-MFNR integration*, section *Hand-off files*
+   * - DR-35
+     - After a pixel reset, a coarse burst marker at the head of the coarse
+       buffer waited until the reference had resynchronized, and with both
+       entries full the port took nothing more. Where the reset broke a
+       burst just as its first merged quad left, the DMA then offered that
+       burst's coarse data, and the reference waited for it to be sent, so
+       the block stopped.
+     - serious
+     - While it drops beats after a reset, the coarse port pops every beat
+       at once. A marker counts only if the port took it after the
+       reference had resynchronized, which each buffer entry records and
+       the reset clears. A burst's coarse data follows its first merged
+       quad, so every beat taken before belongs to an earlier burst.
+     - ``make resync-cases``: a pixel reset 0 to 6 cycles after the edge
+       that takes a burst's first merged quad, held 4 to 7 cycles, with
+       that burst's coarse data offered at once or after the reset and a
+       reference that waits for it, passing on release 2.2's RTL and
+       netlists; release 2.1 stops in all 28 trials with the coarse data
+       after the reset (``make resync-cases-on-mend``)
+   * - DR-36
+     - The coarse port judged a marker by the reference's 2-bit count of
+       bursts taken, which wraps, so a first burst with coarse data three
+       bursts after the one at which the reference resumed (the fourth or
+       the eighth after a reset) was taken for a burst behind and dropped,
+       and its finer level waited for ever.
+     - serious
+     - No count is compared. The mark of DR-35 says whether a marker was
+       taken after the reference resynchronized.
+     - ``make resync-cases``: the first coarse data in each of the first
+       eight bursts after both resets and after a pixel reset; release 2.1
+       stops in the fourth and the eighth, after either reset

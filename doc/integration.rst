@@ -743,19 +743,20 @@ did not achieve (the 2,688 violations above).
 Hand-off files
 --------------
 
-Release 2.1 is the release offered for integration. ``make handoff``
+Release 2.2 is the release offered for integration. ``make handoff``
 builds the files of each level into ``build/handoff/<level>/``,
-``<level>`` being ``merge_tile`` or ``margaret_mfnr_reset_mend`` (release
-2.1's top, with the spare-cell table), from the routed layouts as they
-stand. The LEF and Liberty views are also committed under
+``<level>`` being ``merge_tile`` or ``margaret_mfnr_coarse_resync``
+(release 2.2's top, with the spare-cell table), from the routed layouts as
+they stand. The LEF and Liberty views are also committed under
 ``views/<level>/``. The top is the cell ``margaret_mfnr``.
 
-Releases 1.0.1 to 2.0 are no longer offered for integration. Releases 1.0.1
+Releases 1.0.1 to 2.1 are no longer offered for integration. Releases 1.0.1
 and 1.1 offer merged quads during a pixel reset, against the AXI4-Stream
 rule that ``TVALID`` is low while the reset is asserted (*AMBA AXI4-Stream
-Protocol Specification*, section Reset), and releases 1.0.1 to 2.0 hold
-the reset faults that release 2.1 mends (*MARGARET-MFNR release notes*).
-The README names the commit at which their files are built.
+Protocol Specification*, section Reset), releases 1.0.1 to 2.0 hold the
+reset faults that release 2.1 mends, and release 2.1's coarse port can stop
+the block after a pixel reset (*MARGARET-MFNR release notes*). The README
+names the commits at which their files are built.
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +791,7 @@ The README names the commit at which their files are built.
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 2.1's top (``margaret_mfnr_reset_mend``), like release 2.0's,
+Release 2.2's top (``margaret_mfnr_coarse_resync``), like release 2.0's,
 holds 247 islands of spare cells for later functional fixes made in the metal layers alone. Each
 island has the same 29 cells: 15 multi-input gates (``NAND2xp5`` and
 ``NOR2xp33`` twice, ``NAND3xp33``, ``NOR3xp33``, ``AOI21xp5`` and
@@ -831,7 +832,7 @@ Their outputs are open.
      - as the west band
 
 The column channels hold only the planned repeaters and no island. The
-spare-cell table (``views/margaret_mfnr_reset_mend/spare_cells.txt``) gives each
+spare-cell table (``views/margaret_mfnr_coarse_resync/spare_cells.txt``) gives each
 island's place and its cells with their names and places, the grid points
 that were dropped, and each column-channel cell with its distance to the
 nearest island. Every placed cell of the top's own outside the channels

@@ -2,8 +2,9 @@ MARGARET-MFNR release notes
 ===========================
 
 MARGARET-MFNR, the Laplacian-pyramid multi-frame merge of the camera ISP, is
-handed off as one hard block on ASAP7. Release 2.1 mends the resets at the
-ports and is the one release offered for integration; release 2.0 lays
+handed off as one hard block on ASAP7. Release 2.2 mends the coarse port's
+resumption after a reset and is the one release offered for integration;
+release 2.1 mends the resets at the ports; release 2.0 lays
 release 1.2's top out again with islands of spare cells for metal-only
 fixes; release 1.3
 recovers power on the top's own cells without a change of function; release 1.2 drops ``merged_tvalid``
@@ -11,8 +12,54 @@ at the first clock edge of a pixel reset; release 1.1 adds a read-only flag
 for clamped output; release 1.0.1 closes the port paths against the ISP's
 clock tree. Releases 1.0.1 to 1.3 all keep release 1.0's tile and outline.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's logic with the coarse port's resynchronization
+after a reset mended, as a patch after release 2.1's
+(``coarse_resync/rtl.patch``), laid out again through every stage of the
+top's flow with release 2.0's islands of spare cells
+(``runs/r23_coarse_resync.rst``). Its top is ``margaret_mfnr_coarse_resync``
+in ``build/handoff/`` and ``views/``; the cell is still ``margaret_mfnr``.
+Pins, pin order, outline, power grid and the tile are release 2.0's.
+
+Release 2.2 mends two faults of release 2.1, each of which stops the block
+for legal input:
+
+* A pixel reset whose first edge takes a burst's first merged quad, with
+  the DMA offering that burst's coarse data after the reset and the
+  reference waiting for it: a coarse burst marker at the head of the coarse
+  buffer waited for the reference's resynchronization, and the port took
+  nothing more.
+* A first burst with coarse data that is the fourth or the eighth after the
+  burst at which the reference resumed: the marker was judged by a 2-bit
+  count of bursts, which wraps, and dropped.
+
+After a reset the coarse port now drops every beat until a burst marker
+that it takes after the reference has resumed, and never waits for the
+reference (*MARGARET-MFNR interface*, section After a reset). The
+testbench offers a burst's coarse data only after the burst's first merged
+quad has left, as the interface requires, and adds the run
+``coarse_resync``, which fails on release 2.1's RTL and passes on release
+2.2's RTL, synthesized and routed netlists (``make resync-cases``).
+
+Run L is release 2.2's whole sign-off with ``--record`` in the working
+build at commit 6d0574e, after the tile's: SIGNOFF PASS for both. Setup is
++13.1 ps and hold +8.6 ps at sign-off (release 2.1: +38.4 and +0.2 ps), IR
+drop 1.19%, power 227.14 mW, and the top's own power 44.920 mW meets the
+goal of at most 45.1 mW. All 153 of the project's checks pass on the tile and release 2.2 in the same build (``runs/signoff_table.rst``). The layout holds the
+floorplan's repeaters at their sizes in placement's setup repair, downsizes
+to a 20 ps setup margin, and adds two stages after the power recovery: one
+brings the latest clock pins within the tree's 595 ps and mends input hold
+against the flat hierarchy's mean arrival, the other mends hold in scan
+shift. Setup at sign-off is thinner than release 2.1's, so there is less
+room for a later metal-only fix. Release 2.2 was not run with
+``--release``.
+
 Release 2.1
 -----------
+
+Release 2.1 is built and signed off at its release commit, e48abb6.
 
 Release 2.1 is release 1.2's logic with one mend of the resets at the
 ports, as a patch after release 1.2's (``reset_mend/rtl.patch``), laid out

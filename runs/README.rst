@@ -216,6 +216,15 @@ estimate until routing.
      - 0 (global route)
      - 0
      - 12,010 (cells)
+   * - r23 L, release 2.2 (working build)
+     - top
+     - sign-off (whole run, --record)
+     - +13.1 (SS)
+     - 0
+     - +8.6 (FF, function and shift)
+     - 0 (global route)
+     - 0
+     - 11,923 (cells)
 
 The pictures ``merge_tile_placed.png`` and ``margaret_mfnr_placed.png`` are
 written by ``scripts/picture.tcl`` from the placed layouts of r02 and r03.
@@ -296,3 +305,13 @@ and ``margaret_mfnr_reset_mend_routed.png`` a picture of its routed top
 (``scripts/picture.tcl``, ``make picture-spare``). ``release_2.1.txt``
 holds both levels' verdicts under ``signoff run --release``. The excerpts
 and table of run J are in the history of these files.
+
+``r23_coarse_resync.rst`` is release 2.2, the mend of the coarse port's
+resynchronization after a reset laid out again with release 2.0's islands,
+and run L, its whole sign-off with ``--record`` and the project's checks in
+the working build at commit 6d0574e. Its excerpts are
+``signoff_merge_tile.txt`` and ``signoff_margaret_mfnr_coarse_resync.txt``,
+its table ``signoff_table.rst``, and ``margaret_mfnr_coarse_resync_routed.png``
+a picture of its routed top (``scripts/picture.tcl``, ``make
+picture-spare``). The excerpts and table of run K are in the history of
+these files.

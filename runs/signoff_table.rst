@@ -1,4 +1,4 @@
-Sign-off table at commit 6d605f4 with uncommitted changes
+Sign-off table at commit cd0473f with uncommitted changes
 =========================================================
 
 Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
@@ -8,7 +8,7 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
 
    * - figure
      - merge_tile
-     - margaret_mfnr_reset_mend
+     - margaret_mfnr_coarse_resync
    * - verdict
      - PASS
      - PASS
@@ -17,22 +17,22 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
      - 95,943
    * - cells placed
      - 25,572
-     - 77,345
+     - 77,686
    * - utilization (%)
      - 61.1
-     - 70.3
+     - 70.2
    * - setup, func SS (ps)
      - +16.9
-     - +38.4
+     - +13.1
    * - hold, func FF (ps)
      - +7.7
-     - +5.9
+     - +8.6
    * - setup, shift SS (ps)
      - +3169.2
-     - +3824.5
+     - +3812.0
    * - hold, shift FF (ps)
      - +7.7
-     - +0.2
+     - +8.6
    * - router violations
      - 0
      - 0
@@ -41,10 +41,10 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
      - 0
    * - power (mW)
      - 7.50
-     - 227.15
+     - 227.14
    * - top's own power (mW)
      - no such goal
-     - 44.885
+     - 44.920
    * - IR drop (%)
      - 0.19
      - 1.19
@@ -53,7 +53,7 @@ Written by ``scripts/signoff_table.py`` from the reports of ``make signoff``.
      - 98.9
    * - branch coverage (%)
      - 96.8
-     - 97.3
+     - 97.4
 
 Checks of the sign-off command
 ------------------------------
@@ -63,7 +63,7 @@ Checks of the sign-off command
 
    * - check
      - merge_tile
-     - margaret_mfnr_reset_mend
+     - margaret_mfnr_coarse_resync
    * - lock
      - pass
      - pass
@@ -164,7 +164,7 @@ Checks of the sign-off command
      - n/a
      - n/a
    * - record
-     - pass
+     - n/a
      - n/a
 
 Project checks
@@ -179,7 +179,9 @@ Project checks
      - PASS
    * - merge_tile     build/merge_tile/final.def: 4076 of 25572 cells SLVT, 15.9% (limit 25%)
      - PASS
-   * - margaret_mfnr_reset_mend build/margaret_mfnr_reset_mend/final.def: 4655 of 77345 cells SLVT, 6.0% (limit 25%)
+   * - margaret_mfnr  build/margaret_mfnr_coarse_resync/synth.v: 1780 of 46887 cells SLVT, 3.8% (limit 25%)
+     - PASS
+   * - margaret_mfnr_coarse_resync build/margaret_mfnr_coarse_resync/final.def: 4436 of 77686 cells SLVT, 5.7% (limit 25%)
      - PASS
    * - starting utilization         57.4% of a 5878.7 um2 core in scan.def, target 58% within 1 point
      - PASS
@@ -187,7 +189,7 @@ Project checks
      - PASS
    * - utilization                  61.1% of the core without fill in final.def, band 52% to 64% around the 58% start
      - PASS
-   * - margaret_mfnr_reset_mend aspect ratio: die 437.62 x 219.24 um, width over height 1.996, target 2
+   * - margaret_mfnr_coarse_resync aspect ratio: die 437.62 x 219.24 um, width over height 1.996, target 2
      - PASS
    * - column channels              2 rows, gaps 3.996 3.996 3.996 3.996 3.996 3.996 um, widest 3.996 (limit 10)
      - PASS
@@ -219,9 +221,9 @@ Project checks
      - PASS
    * - smallest replay offset with a right merge 11 cycles, so the weight latency is at most 11, limit 26
      - PASS
-   * - tile masters in build/margaret_mfnr_reset_mend/synth.v: 8 of 8 instances, masters ['merge_tile']
+   * - tile masters in build/margaret_mfnr_coarse_resync/synth.v: 8 of 8 instances, masters ['merge_tile']
      - PASS
-   * - tile masters in build/margaret_mfnr_reset_mend/final.def: 8 of 8 instances, masters ['merge_tile']
+   * - tile masters in build/margaret_mfnr_coarse_resync/final.def: 8 of 8 instances, masters ['merge_tile']
      - PASS
    * - alt7_tready known in all 437 clk_pix cycles after reset
      - PASS
@@ -259,51 +261,19 @@ Project checks
      - PASS
    * - apb_prdata known in a read of STATUS after reset
      - PASS
-   * - chain 0: 97 bits out after 2667 cycles, as sent
-     - PASS
-   * - chain 1: 96 bits out after 2668 cycles, as sent
-     - PASS
-   * - chain 2: 97 bits out after 2667 cycles, as sent
-     - PASS
-   * - chain 3: 96 bits out after 2668 cycles, as sent
-     - PASS
-   * - chain 4: 97 bits out after 2667 cycles, as sent
-     - PASS
-   * - chain 5: 96 bits out after 2668 cycles, as sent
-     - PASS
-   * - chain 6: 97 bits out after 2667 cycles, as sent
-     - PASS
-   * - chain 7: 96 bits out after 2668 cycles, as sent
-     - PASS
-   * - chain 8: 97 bits out after 2667 cycles, as sent
-     - PASS
-   * - chain 9: 96 bits out after 2668 cycles, as sent
-     - PASS
-   * - chain 10: 97 bits out after 2667 cycles, as sent
-     - PASS
-   * - chain 11: 96 bits out after 2668 cycles, as sent
-     - PASS
-   * - chain 12: 97 bits out after 2667 cycles, as sent
-     - PASS
-   * - chain 13: 96 bits out after 2668 cycles, as sent
-     - PASS
-   * - chain 14: 97 bits out after 2667 cycles, as sent
-     - PASS
-   * - chain 15: 96 bits out after 2668 cycles, as sent
-     - PASS
    * - hierarchy SS setup slack           WNS 12.7 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy SS hold slack            WNS 12.7 ps, TNS 0.0 ps
+   * - hierarchy SS hold slack            WNS 29.6 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy SS insertion delay       512.0 to 578.4 ps at the registers, mean 556.3 ps, limit 595 ps
+   * - hierarchy SS insertion delay       515.7 to 590.1 ps at the registers, mean 562.5 ps, limit 595 ps
      - PASS
-   * - hierarchy SS clock skew            66.3 ps, limit 100 ps
+   * - hierarchy SS clock skew            74.4 ps, limit 100 ps
      - PASS
-   * - hierarchy FF setup slack           WNS 244.3 ps, TNS 0.0 ps
+   * - hierarchy FF setup slack           WNS 238.4 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy FF hold slack            WNS 4.9 ps, TNS 0.0 ps
+   * - hierarchy FF hold slack            WNS 10.0 ps, TNS 0.0 ps
      - PASS
-   * - hierarchy FF clock skew            40.5 ps, limit 100 ps
+   * - hierarchy FF clock skew            54.0 ps, limit 100 ps
      - PASS
    * - stage rule: merge_tile final, 0 of 14 stages under 524 ps
      - PASS
@@ -313,91 +283,91 @@ Project checks
      - PASS
    * - models merge_tile FF: 100 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +2.86 ps at setup live_ref[63] fall
      - PASS
-   * - models margaret_mfnr_reset_mend SS: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +15.37 ps at hold alt7_tdata[63] fall
+   * - models margaret_mfnr_coarse_resync SS: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +13.15 ps at hold apb_paddr[2] rise
      - PASS
-   * - models margaret_mfnr_reset_mend TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +9.27 ps at hold alt7_tdata[63] fall
+   * - models margaret_mfnr_coarse_resync TT: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +9.34 ps at hold apb_paddr[2] rise
      - PASS
-   * - models margaret_mfnr_reset_mend FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +5.79 ps at setup scan_in[15] fall
+   * - models margaret_mfnr_coarse_resync FF: 148 constraints, 0 over 8 ps optimistic or 25 ps pessimistic, worst +7.14 ps at hold apb_paddr[2] rise
      - PASS
-   * - SS west input setup           18.1 ps, alt1_tvalid to u_feed_alt1.skid_beat[31]$_DFFE_PP_/D
+   * - SS west input setup           78.6 ps, alt2_tvalid to u_feed_alt2.skid_beat[50]$_DFFE_PP_/D
      - PASS
-   * - SS west input hold           141.5 ps, ref_tdata[1] to u_feed_ref.head_beat[1]$_DFFE_PP_/D
+   * - SS west input hold           132.0 ps, ref_tdata[20] to u_feed_ref.skid_beat[20]$_DFFE_PP_/D
      - PASS
-   * - SS west output setup         226.0 ps, u_feed_alt5.ready_q$_DFF_P_/QN to alt5_tready
+   * - SS west output setup         125.4 ps, u_feed_alt3.ready_q$_DFF_P_/QN to alt3_tready
      - PASS
-   * - SS west output hold           55.7 ps, u_feed_alt0.port_reset_q$_DFF_P_/QN to alt0_tready
+   * - SS west output hold           77.7 ps, u_feed_alt6.port_reset_q$_DFF_P_/QN to alt6_tready
      - PASS
-   * - SS east input setup           53.6 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[2]$_DFF_P_/D
+   * - SS east input setup           63.9 ps, merged_tready to u_backend.u_drain.u_fifo.read_pointer_q[0][1]$_DFF_P_/D
      - PASS
-   * - SS east input hold           123.1 ps, merged_tready to u_backend.u_drain.reserved_q[3]$_DFF_P_/D
+   * - SS east input hold           142.3 ps, merged_tready to u_backend.u_drain.reserved_q[3]$_DFF_P_/D
      - PASS
-   * - SS east output setup         250.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
+   * - SS east output setup         225.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
      - PASS
-   * - SS east output hold           37.9 ps, u_backend.u_drain.u_fifo.out_data_q[17]$_DFF_P_/QN to merged_tdata[17]
+   * - SS east output hold           49.4 ps, u_backend.u_drain.u_fifo.out_data_q[31]$_DFF_P_/QN to merged_tdata[31]
      - PASS
-   * - SS south input setup          27.5 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
+   * - SS south input setup          45.1 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
      - PASS
-   * - SS south input hold          168.1 ps, coarse_tdata[34] to u_backend.u_coarse.g_skid[1].entry_q[34]$_DFF_P_/D
+   * - SS south input hold          143.9 ps, coarse_tvalid to u_backend.u_coarse.skid_current_q[0]$_DFFE_PP_/D
      - PASS
-   * - SS south output setup        202.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
+   * - SS south output setup        146.7 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - SS south output hold         101.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+   * - SS south output hold         147.5 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - SS north/APB input setup     774.2 ps, apb_paddr[2] to u_apb.prdata_q[9]$_SDFF_PP0_/D
+   * - SS north/APB input setup     770.9 ps, apb_paddr[2] to u_apb.prdata_q[9]$_SDFF_PP0_/D
      - PASS
-   * - SS north/APB input hold      116.5 ps, apb_pwdata[3] to u_apb.staging_frames[3]$_SDFFE_PP1P_/D
+   * - SS north/APB input hold      154.6 ps, apb_pwdata[0] to u_apb.staging_frames[0]$_SDFFE_PP1P_/D
      - PASS
-   * - SS north/APB output setup   1582.0 ps, u_apb.port_reset_q$_DFF_P_/QN to apb_pready
+   * - SS north/APB output setup   1581.5 ps, u_apb.port_reset_q$_DFF_P_/QN to apb_pready
      - PASS
-   * - SS north/APB output hold      95.0 ps, u_apb.prdata_q[16]$_DFF_P_/QN to apb_prdata[16]
+   * - SS north/APB output hold      99.4 ps, u_apb.prdata_q[0]$_SDFF_PP0_/QN to apb_prdata[0]
      - PASS
-   * - SS north/scan input setup    191.4 ps, scan_in[12] to u_backend.u_coarse.g_skid[0].entry_q[30]$_DFF_P_/SI
+   * - SS north/scan input setup    272.5 ps, scan_in[0] to u_feed_alt6.skid_beat[53]$_DFFE_PP_/SI
      - PASS
-   * - SS north/scan input hold     166.7 ps, scan_in[9] to u_return_hop5.merge_data[27]$_DFF_P_/SI
+   * - SS north/scan input hold     170.5 ps, scan_in[9] to u_return_hop5.merge_data[28]$_DFF_P_/SI
      - PASS
-   * - SS north/scan output setup   230.0 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+   * - SS north/scan output setup   324.1 ps, u_tile3/replay_ref_q[56]$_DFF_P_/QN to scan_out[6]
      - PASS
-   * - SS north/scan output hold    113.6 ps, u_tile5/replay_ref_q[56]$_DFF_P_/QN to scan_out[10]
+   * - SS north/scan output hold    109.4 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
      - PASS
-   * - FF west input setup          267.9 ps, alt1_tvalid to u_feed_alt1.skid_beat[31]$_DFFE_PP_/D
+   * - FF west input setup          292.1 ps, alt0_tvalid to u_feed_alt0.skid_beat[22]$_DFFE_PP_/D
      - PASS
-   * - FF west input hold            64.5 ps, ref_tdata[1] to u_feed_ref.head_beat[1]$_DFFE_PP_/D
+   * - FF west input hold            67.5 ps, alt2_tdata[43] to u_feed_alt2.skid_beat[43]$_DFFE_PP_/D
      - PASS
-   * - FF west output setup         399.1 ps, u_feed_alt5.ready_q$_DFF_P_/QN to alt5_tready
+   * - FF west output setup         360.4 ps, u_feed_alt3.ready_q$_DFF_P_/QN to alt3_tready
      - PASS
-   * - FF west output hold           14.7 ps, u_feed_alt0.port_reset_q$_DFF_P_/QN to alt0_tready
+   * - FF west output hold           25.2 ps, u_feed_alt6.port_reset_q$_DFF_P_/QN to alt6_tready
      - PASS
-   * - FF east input setup          252.0 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[2]$_DFF_P_/D
+   * - FF east input setup          265.3 ps, merged_tready to u_backend.u_drain.u_fifo.count_q[3]$_DFF_P_/D
      - PASS
-   * - FF east input hold            69.2 ps, merged_tready to u_saturation.saturated_q$_DFFE_PP_/D
+   * - FF east input hold            69.4 ps, merged_tready to u_backend.u_drain.u_fifo.read_pointer_q[1][1]$_DFF_P_/D
      - PASS
-   * - FF east output setup         376.9 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
+   * - FF east output setup         361.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to merged_tvalid
      - PASS
-   * - FF east output hold            8.9 ps, u_backend.u_drain.u_fifo.out_data_q[17]$_DFF_P_/QN to merged_tdata[17]
+   * - FF east output hold           17.4 ps, u_backend.u_drain.u_fifo.out_data_q[31]$_DFF_P_/QN to merged_tdata[31]
      - PASS
-   * - FF south input setup         237.9 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
+   * - FF south input setup         236.8 ps, coarse_tvalid to u_backend.u_coarse.skid_valid_q[1]$_DFFE_PP_/D
      - PASS
-   * - FF south input hold           73.1 ps, coarse_tdata[44] to u_backend.u_coarse.g_skid[0].entry_q[44]$_DFF_P_/D
+   * - FF south input hold           67.1 ps, coarse_tdata[40] to u_backend.u_coarse.g_skid[1].entry_q[40]$_DFF_P_/D
      - PASS
-   * - FF south output setup        323.2 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
+   * - FF south output setup        301.9 ps, u_backend.u_coarse.port_reset_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - FF south output hold          44.4 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
+   * - FF south output hold          67.5 ps, u_backend.u_coarse.ready_q$_DFF_P_/QN to coarse_tready
      - PASS
-   * - FF north/APB input setup    1329.1 ps, apb_paddr[8] to u_apb.prdata_q[7]$_SDFF_PP0_/D
+   * - FF north/APB input setup    1320.4 ps, apb_paddr[2] to u_apb.prdata_q[9]$_SDFF_PP0_/D
      - PASS
-   * - FF north/APB input hold       76.1 ps, apb_pwdata[3] to u_apb.staging_frames[3]$_SDFFE_PP1P_/D
+   * - FF north/APB input hold       97.6 ps, apb_pwdata[0] to u_apb.staging_window[4][0]$_SDFFE_PP0P_/D
      - PASS
-   * - FF north/APB output setup   1759.7 ps, u_apb.port_reset_q$_DFF_P_/QN to apb_pready
+   * - FF north/APB output setup   1754.1 ps, u_apb.port_reset_q$_DFF_P_/QN to apb_pready
      - PASS
-   * - FF north/APB output hold      11.2 ps, u_apb.prdata_q[14]$_SDFF_PP0_/QN to apb_prdata[14]
+   * - FF north/APB output hold       9.2 ps, u_apb.prdata_q[0]$_SDFF_PP0_/QN to apb_prdata[0]
      - PASS
-   * - FF north/scan input setup    454.5 ps, scan_in[7] to u_backend.u_drain.u_reciprocal.quotient_q[9][5]$_DFF_P_/SI
+   * - FF north/scan input setup    479.3 ps, scan_in[0] to u_feed_alt6.skid_beat[53]$_DFFE_PP_/SI
      - PASS
-   * - FF north/scan input hold      79.0 ps, scan_in[9] to u_return_hop5.merge_data[27]$_DFF_P_/SI
+   * - FF north/scan input hold      75.1 ps, scan_in[9] to u_return_hop5.merge_data[28]$_DFF_P_/SI
      - PASS
-   * - FF north/scan output setup   492.0 ps, u_tile3/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[7]
+   * - FF north/scan output setup   513.9 ps, u_tile7/u_merge.merge_data[50]$_SDFF_PP0_/QN to scan_out[15]
      - PASS
-   * - FF north/scan output hold     53.0 ps, u_tile5/replay_ref_q[56]$_DFF_P_/QN to scan_out[10]
+   * - FF north/scan output hold     47.7 ps, u_tile1/replay_ref_q[56]$_DFF_P_/QN to scan_out[2]
      - PASS
    * - valid cases: spare_netlist
      - PASS
@@ -410,6 +380,14 @@ Project checks
    * - mend cases: valid_netlist fails at all 4 sequences, keeps BUSY set after 10 resets and drops the read at the APB reset
      - PASS
    * - mend cases: spare_netlist
+     - PASS
+   * - resync cases: resync_rtl
+     - PASS
+   * - resync cases: resync_netlist
+     - PASS
+   * - resync cases: spare_netlist
+     - PASS
+   * - resync cases: mend_rtl fails all 28 trials with coarse data after the reset and the 4 runs with coarse data in burst 4 or 8
      - PASS
    * - spare check fails on used_flop: spare inputs,used spare flip-flops
      - PASS
@@ -435,9 +413,9 @@ Project checks
      - PASS
    * - hop replay reference: 256 registers, worst 4 loads at u_column_hop3.replay_ref[9]$_DFF_P_ (limit 24)
      - PASS
-   * - tile masters in build/margaret_mfnr_reset_mend/synth.v: 8 of 8 instances, masters ['merge_tile']
+   * - tile masters in build/margaret_mfnr_coarse_resync/synth.v: 8 of 8 instances, masters ['merge_tile']
      - PASS
-   * - tile masters in build/margaret_mfnr_reset_mend/final.def: 8 of 8 instances, masters ['merge_tile']
+   * - tile masters in build/margaret_mfnr_coarse_resync/final.def: 8 of 8 instances, masters ['merge_tile']
      - PASS
    * - feeder ref buffer              2 flags, emptied by {{u_reset_pipe.both_stage3[0]$_DFF_P_}}, pixel reset {}
      - PASS
@@ -469,13 +447,37 @@ Project checks
      - PASS
    * - reset structure fails all 14 items on release 1.2
      - PASS
-   * - merge_tile     build/merge_tile/synth.v: 3972 of 23173 cells SLVT, 17.1% (limit 25%)
+   * - chain 0: 98 bits out after 2666 cycles, as sent
      - PASS
-   * - merge_tile     build/merge_tile/final.def: 4076 of 25572 cells SLVT, 15.9% (limit 25%)
+   * - chain 1: 96 bits out after 2668 cycles, as sent
      - PASS
-   * - margaret_mfnr  build/margaret_mfnr_reset_mend/synth.v: 1672 of 46684 cells SLVT, 3.6% (limit 25%)
+   * - chain 2: 98 bits out after 2666 cycles, as sent
      - PASS
-   * - margaret_mfnr_reset_mend build/margaret_mfnr_reset_mend/final.def: 4655 of 77345 cells SLVT, 6.0% (limit 25%)
+   * - chain 3: 96 bits out after 2668 cycles, as sent
+     - PASS
+   * - chain 4: 98 bits out after 2666 cycles, as sent
+     - PASS
+   * - chain 5: 96 bits out after 2668 cycles, as sent
+     - PASS
+   * - chain 6: 98 bits out after 2666 cycles, as sent
+     - PASS
+   * - chain 7: 96 bits out after 2668 cycles, as sent
+     - PASS
+   * - chain 8: 98 bits out after 2666 cycles, as sent
+     - PASS
+   * - chain 9: 96 bits out after 2668 cycles, as sent
+     - PASS
+   * - chain 10: 98 bits out after 2666 cycles, as sent
+     - PASS
+   * - chain 11: 96 bits out after 2668 cycles, as sent
+     - PASS
+   * - chain 12: 98 bits out after 2666 cycles, as sent
+     - PASS
+   * - chain 13: 96 bits out after 2668 cycles, as sent
+     - PASS
+   * - chain 14: 98 bits out after 2666 cycles, as sent
+     - PASS
+   * - chain 15: 96 bits out after 2668 cycles, as sent
      - PASS
    * - macro power: macro_power_mw is the 8 tiles and 14 register files within 0.005 mW, and the rest is the top's own cells
      - PASS
